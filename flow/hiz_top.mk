@@ -67,6 +67,13 @@ export IO_PLACER_V = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The spine is about 10% full, but the placer gathered the units that talk
+# to all eight slices into its centre (x = 270 to 390 um) at 60 to 80% after
+# the tree's repair, against 2 to 10% elsewhere. Detailed routing spent its
+# late passes there and stalled at 45 violations in top_route_4. A target
+# density of 0.35 spreads that cluster over about twice the width.
+export PLACE_DENSITY = 0.35
+
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/spine.tcl
 export PRE_IO_PLACEMENT_TCL         = $(TOP_SCRIPTS)/pin_straps.tcl
 

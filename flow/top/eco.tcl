@@ -164,7 +164,9 @@ utl::report "eco: [llength $changed_insts] new, resized or moved cells, [array s
 # Its maze passes ran for 50 minutes without an end in the fourth ECO, so
 # the guides are taken after a few passes and the detailed router resolves
 # what is left.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
+# The flow's global route weighs layer resistance (ENABLE_RESISTANCE_AWARE),
+# which keeps the port nets on M7 over the slices; the new routes do too.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -resistance_aware
 
 # ----------------------------------------------------------------------------
 # Routing, fill and database
