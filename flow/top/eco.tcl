@@ -55,7 +55,6 @@ foreach net [$block getNets] {
 
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock pins far from their leaf buffer
@@ -99,6 +98,41 @@ set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 report_state "slice arcs derated for hold"
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 report_state "hold repaired"
+
+# Nets that still miss the slew limit are routed again as well: the new
+# global route weighs layer resistance, which moves a port net from the
+# channels' M3 (36 ohm/um) to M7 over the slices (13 ohm/um).
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      utl::error FLW 901 "eco.tcl: slew report line not understood: $line"
+    }
+    # The database escapes the brackets of instance names, not of ports
+    set block [ord::get_db_block]
+    set slash [string last "/" $name]
+    set inst_name [string map {"\[" "\\\[" "\]" "\\\]"} [string range $name 0 [expr {$slash - 1}]]]
+    set inst  [$block findInst $inst_name]
+    if {$slash > 0 && $inst ne "NULL"} {
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    } else {
+      set net [[$block findBTerm $name] getNet]
+    }
+    lappend nets [$net getName]
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $nets] == 0} {
+    utl::error FLW 902 "eco.tcl: [sta::max_slew_violation_count] slew misses but no violating pin read from the report"
+  }
+  return [lsort -unique $nets]
+}
+set slew_nets [slew_violator_nets]
+utl::report "eco: [llength $slew_nets] nets still miss the slew limit: $slew_nets"
 
 # ----------------------------------------------------------------------------
 # Legalization of the new and resized cells
@@ -151,6 +185,9 @@ foreach net [$block getNets] {
     set reroute($name) $net
   }
 }
+foreach name $slew_nets {
+  set reroute($name) [$block findNet $name]
+}
 foreach name [array names reroute] {
   set wire [$reroute($name) getWire]
   if {$wire ne "NULL"} {
@@ -159,14 +196,13 @@ foreach name [array names reroute] {
 }
 utl::report "eco: [llength $changed_insts] new, resized or moved cells, [array size reroute] nets to route again"
 
-# The detailed routes of the untouched nets fill the spine's centre beyond
-# the global router's derated capacity, so its overflow there cannot clear.
-# Its maze passes ran for 50 minutes without an end in the fourth ECO, so
-# the guides are taken after a few passes and the detailed router resolves
-# what is left.
-# The flow's global route weighs layer resistance (ENABLE_RESISTANCE_AWARE),
-# which keeps the port nets on M7 over the slices; the new routes do too.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -resistance_aware
+# The changed nets get their guides from a full global route. The
+# incremental route (global_route -end_incremental) spent 50 minutes in
+# top_eco_4 and 45 in top_eco_5 in its maze passes without an end, where a
+# full global route of the top takes under two minutes. The untouched nets
+# keep their wires: the detailed router's first pass routes only nets
+# without wires, and later passes work where it finds violations.
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
 
 # ----------------------------------------------------------------------------
 # Routing, fill and database
