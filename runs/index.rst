@@ -145,3 +145,13 @@ A dash means that the stage was not reached.
      - 45 router violations at pass 14
      - 30,819 cells placed
      - top_route_4.rst
+   * - top_route_5
+     - hiz_top
+     - rebuilt at placement density 0.35, judged at global route, not routed in detail
+     - -4.0 (flow, global route)
+     - not measured
+     - +5.0 (flow, global route)
+     - 0 (global route)
+     - not routed
+     - 30,875 cells placed
+     - top_route_5.rst
