@@ -88,7 +88,7 @@ top-route:
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Clock slew, slew, setup and hold repair on the routed top, from its own
-# extraction, with the changed nets routed again. The stage rewrites
+# extraction, with every signal net routed again. The stage rewrites
 # 5_route.odb from the filled database, so it can run again.
 top-eco:
 	rm -f $(TOP_RESULTS)/5_3_fillcell.spef

@@ -155,3 +155,13 @@ A dash means that the stage was not reached.
      - not routed
      - 30,875 cells placed
      - top_route_5.rst
+   * - top_eco_5
+     - hiz_top
+     - ECO on top_route_3; incremental global route stopped, then detailed route stopped with DRT-1231 at pass 2
+     - +5.76 (flow, before routing)
+     - not measured
+     - +4.0 FF, +4.7 SS (flow, before routing)
+     - 0 (full global route of the changed nets)
+     - 2,878 router violations at pass 1
+     - 2,154 cells changed, 3,625 nets rerouted
+     - top_eco_5.rst

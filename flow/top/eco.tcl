@@ -28,31 +28,12 @@ report_state "routed"
 # ----------------------------------------------------------------------------
 # Snapshot of the routed netlist
 # ----------------------------------------------------------------------------
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 array set old_master {}
 array set old_location {}
 foreach inst [$block getInsts] {
   set old_master([$inst getName])   [[$inst getMaster] getName]
   set old_location([$inst getName]) [$inst getLocation]
 }
-array set old_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set old_pins([$net getName]) [net_pins $net]
-}
-
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 
@@ -99,9 +80,9 @@ report_state "slice arcs derated for hold"
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 report_state "hold repaired"
 
-# Nets that still miss the slew limit are routed again as well: the new
-# global route weighs layer resistance, which moves a port net from the
-# channels' M3 (36 ohm/um) to M7 over the slices (13 ohm/um).
+# Nets that still miss the slew limit are listed. The global route below
+# weighs layer resistance, which moves a port net from the channels' M3
+# (36 ohm/um) to M7 over the slices (13 ohm/um).
 proc slew_violator_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -156,52 +137,44 @@ orfs_write_db $results/5_5_eco_placed.odb
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-# Every net whose pins changed, or that reaches a new, resized or moved
-# cell, loses its whole wire. A wire kept on such a net leaves pins whose
-# access points the router never computes (DRT-1231 in the first ECO).
-set changed_insts {}
+# The changed cells are counted for the record. Every signal net then
+# loses its wire and is routed again from a full global route.
+#
+# Keeping the untouched nets' wires failed twice. In the first ECO the
+# changed nets kept theirs, and the router stopped with DRT-1231 (a pin
+# without access point). In top_eco_5 only the 3,625 changed nets lost
+# theirs: the first two passes went from 36,039 to 2,878 violations, among
+# them 275 M1 spacing misses between new cells and the vias of untouched
+# nets beside them, and the third pass stopped with DRT-1231 on a scan
+# input whose net had not changed
+# (u_upd_router.g_return[0].data_pin_q[38]/SI, net30392), once the router
+# ripped that net up. The router computes no access point for a pin whose
+# net it reads as routed, so any untouched net that it must move stops it.
+#
+# The incremental global route (global_route -end_incremental) is not used
+# either: it spent 50 minutes in top_eco_4 and 45 in top_eco_5 in maze
+# passes without an end, where a full global route of the top takes under
+# two minutes.
+set changed_insts 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]
       || $old_location($name) ne [$inst getLocation]} {
-    lappend changed_insts $inst
+    incr changed_insts
   }
 }
-array set reroute {}
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      set reroute([$net getName]) $net
-    }
-  }
-}
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  if {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
-    set reroute($name) $net
-  }
-}
-foreach name $slew_nets {
-  set reroute($name) [$block findNet $name]
-}
-foreach name [array names reroute] {
-  set wire [$reroute($name) getWire]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-utl::report "eco: [llength $changed_insts] new, resized or moved cells, [array size reroute] nets to route again"
-
-# The changed nets get their guides from a full global route. The
-# incremental route (global_route -end_incremental) spent 50 minutes in
-# top_eco_4 and 45 in top_eco_5 in its maze passes without an end, where a
-# full global route of the top takes under two minutes. The untouched nets
-# keep their wires: the detailed router's first pass routes only nets
-# without wires, and later passes work where it finds violations.
+utl::report "eco: $changed_insts new, resized or moved cells, [llength $slew_nets] nets over the slew limit, $rerouted wires removed"
 global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
 
 # ----------------------------------------------------------------------------
