@@ -76,12 +76,22 @@ top-place: top-floorplan
 # Each stage reads the views of the latest slice.
 # Global routing is a stage of its own, so that it can be judged before
 # detailed routing starts.
-.PHONY: top-cts top-grt top-route top-eco top-final
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-final
 top-cts:
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) do-cts
 
 top-grt:
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt_flow.sdc
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-grt-repair
+
+# Slew, clock slew, setup and hold repair on the global routes, from the
+# flow's global-routed database (kept as 5_1_grt_flow.odb), written as
+# 5_1_grt.odb for detailed routing
+top-grt-repair:
+	test -f $(TOP_RESULTS)/5_1_grt_flow.odb
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb

@@ -17,13 +17,34 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair_procs.tcl]
 
-proc report_state {label} {
-  utl::report [format "%s: setup %.2f ps at slow, hold %.2f ps at fast, %.2f ps at slow, %d slew misses" \
-    $label [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
-    [sta::worst_slack -corner slow -min] [sta::max_slew_violation_count]]
-}
 report_state "routed"
+
+# A routed top that meets setup, hold (with the slices' arcs at the early
+# derate of 0.91 used below), slew and clock slew needs no repair, and
+# routing it again would only cost time: it passes through unchanged.
+proc far_clock_pins {threshold} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] >= $threshold} {
+      incr count
+    }
+  }
+  return $count
+}
+set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
+set clean [expr {[sta::worst_slack -corner slow -max] >= 0.0
+                 && [sta::worst_slack -corner fast -min] >= 0.0
+                 && [sta::worst_slack -corner slow -min] >= 0.0
+                 && [sta::max_slew_violation_count] == 0
+                 && [far_clock_pins 100.0] == 0}]
+set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
+if {$clean} {
+  utl::report "eco: nothing to repair, the routed database passes through"
+  orfs_write_db $results/5_route.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Snapshot of the routed netlist
@@ -40,26 +61,7 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 # ----------------------------------------------------------------------------
 # Clock pins far from their leaf buffer
 # ----------------------------------------------------------------------------
-# A few scan registers of the distributor sit up to 130 um from the leaf
-# buffer that the tree gave them. A buffer halfway along the leaf wire
-# splits its delay and slew.
-set clock_fixes 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] < 100.0} {
-    continue
-  }
-  set net    [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-  set sink   [[sta::sta_to_db_pin $pin] getInst]
-  set source [[sta::sta_to_db_pin $driver] getInst]
-  lassign [$sink getLocation] sink_x sink_y
-  lassign [$source getLocation] source_x source_y
-  set x [expr {($sink_x + $source_x) / 2000.0}]
-  set y [expr {($sink_y + $source_y) / 2000.0}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
-    -load_pins [get_full_name $pin] -location [list $x $y] -buffer_name eco_clock_[incr clock_fixes]
-  utl::report "eco: clock buffer at $x $y for [get_full_name $pin]"
-}
+split_far_clock_pins 100.0 eco_clock
 report_state "clock pins split"
 
 # ----------------------------------------------------------------------------
@@ -80,38 +82,6 @@ report_state "slice arcs derated for hold"
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 report_state "hold repaired"
 
-# Nets that still miss the slew limit are listed. The global route below
-# weighs layer resistance, which moves a port net from the channels' M3
-# (36 ohm/um) to M7 over the slices (13 ohm/um).
-proc slew_violator_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match "*(VIOLATED)*" $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      utl::error FLW 901 "eco.tcl: slew report line not understood: $line"
-    }
-    # The database escapes the brackets of instance names, not of ports
-    set block [ord::get_db_block]
-    set slash [string last "/" $name]
-    set inst_name [string map {"\[" "\\\[" "\]" "\\\]"} [string range $name 0 [expr {$slash - 1}]]]
-    set inst  [$block findInst $inst_name]
-    if {$slash > 0 && $inst ne "NULL"} {
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    } else {
-      set net [[$block findBTerm $name] getNet]
-    }
-    lappend nets [$net getName]
-  }
-  if {[sta::max_slew_violation_count] > 0 && [llength $nets] == 0} {
-    utl::error FLW 902 "eco.tcl: [sta::max_slew_violation_count] slew misses but no violating pin read from the report"
-  }
-  return [lsort -unique $nets]
-}
 set slew_nets [slew_violator_nets]
 utl::report "eco: [llength $slew_nets] nets still miss the slew limit: $slew_nets"
 

@@ -1,0 +1,91 @@
+# ============================================================================
+# grt_repair.tcl : top slew, clock slew, setup and hold repair before
+#                  detailed routing
+# ============================================================================
+
+# The flow's global route stage repairs slew first and timing after. Its
+# setup repair removes buffers (194 in top_route_5, 1,453 in the tree's
+# repair before it), which joins nets again: top_route_5's global-routed
+# database had 70 pins over the slew limit at SS (u_slice3/upd1_data[57] at
+# 947.6 ps, one BUFx3 driving five loads over 354 um) and 35 register clock
+# pins over 60 ps. A post-route ECO then has to route the whole top again
+# (top_eco_5). This stage repairs on the global routes' parasitics, so that
+# the one detailed route gives the final layout. It reads the flow's
+# database as 5_1_grt_flow.odb and writes 5_1_grt.odb for detailed routing.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_flow.odb 5_1_grt_flow.sdc
+set results $::env(RESULTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] grt_pre.tcl]
+
+# insert_buffer legalizes each new buffer through the detailed placer,
+# which crashed (signal 8 in Opendp::pointOffMacro) until the placer had
+# read the rows. The placement is legal, so this moves nothing.
+detailed_placement
+
+estimate_parasitics -global_routing
+report_state "global route"
+
+# ----------------------------------------------------------------------------
+# Clock pins, slew, setup and hold
+# ----------------------------------------------------------------------------
+# Each round repairs on the global routes' parasitics, legalizes and routes
+# the changed nets again. The new routes move setup by tens of ps against
+# the repair's own estimate (-71.0 to -40.0 ps in the first try of this
+# stage on top_route_5), so a second round repairs on them.
+proc repair_round {round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    # The clock slew limit is 60 ps at TT. At SS the same pins read about
+    # a quarter higher, so pins over 75 ps at SS get their leaf wire split.
+    split_far_clock_pins 75.0 grt_clock
+    report_state "round $round, clock pins split"
+  }
+
+  # Buffers are kept in setup repair, so that it cannot join nets that
+  # slew repair has split
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  report_state "round $round, slew repaired"
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+  report_state "round $round, setup repaired"
+
+  # The slice view's clock-to-output arcs come from the slice's late
+  # analysis, whose delays are about 4% longer than its early ones (427.6
+  # against 410.0 ps to store_busy at SS), so hold on slice outputs reads
+  # up to 15 ps better than flat timing. Hold repair takes the slices' arcs
+  # at an early derate of 0.91 in place of the constraints' 0.95, which is
+  # restored before the constraints are written.
+  set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 10 -verbose
+  set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
+  report_state "round $round, hold repaired"
+
+  # Hold buffers can load a net past its limit, and the buffers that mend
+  # it cost setup
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+  report_state "round $round, slew and setup repaired again"
+
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -resistance_aware
+  estimate_parasitics -global_routing
+  report_state "round $round, routed again"
+}
+repair_round 1
+repair_round 2
+
+set slew_nets [slew_violator_nets]
+utl::report "grt_repair.tcl: [llength $slew_nets] nets over the slew limit: $slew_nets"
+
+orfs_write_db $results/5_1_grt.odb
+orfs_write_sdc $results/5_1_grt.sdc
