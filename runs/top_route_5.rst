@@ -21,9 +21,9 @@ in top_route_4 (60 to 79% in top_route_3): the placer gathered the result
 merge's FIFOs, the distributor's and the update router's spine logic there,
 the units that talk to all eight slices.
 
-The run was judged at global route and not routed in detail this session:
-the detailed router's memory (about 22 GB) allows one route at a time on
-this machine, and the ECO of top_route_3 (top_eco_5) had the machine.
+The run was first judged at global route (sections 2 and 3), then routed
+in detail, finished to GDS without an ECO, and signed off with --record
+(sections 4 and 5).
 
 2. Placement, tree and global route
 ===================================
@@ -71,10 +71,110 @@ with 2,669 buffers. After global route the flow's setup misses by 4.0 ps
 at two endpoints, one of them the enable of a port clock gate of the result
 merge (u_res_merge.g_port[0].u_port_gate.u_icg/ENA).
 
-3. State and next step
+3. Repair on the global routes
+==============================
+
+A probe of the global-routed database (the top's constraints read on the
+built tree, global-route parasitics) found 70 pins over the 320 ps slew
+limit at SS, the worst u_slice3/upd1_data[57] at 947.6 ps: one BUFx3
+placement buffer drove five loads over 354 um. The flow's global route
+stage had repaired slew (16 buffers) before timing, and its setup repair
+then removed 194 buffers (1,453 in the tree's repair), joining nets again.
+35 register clock pins read over 60 ps at SS (93.7 ps worst).
+
+A detailed route of that database, started first, was stopped in its first
+pass, since its layout would have needed an ECO that routes the whole top
+again (top_eco_5). The new stage ``flow/top/grt_repair.tcl`` (make
+top-grt-repair, 12 threads) ran on it instead:
+
+=====================================  =========  =======  =======  ======
+Step                                   Setup SS   Hold FF  Hold SS  Slew
+=====================================  =========  =======  =======  ======
+Flow's global route                    +2.47      +1.67    +4.63    70
+Round 1, 5 far clock pins split        +2.47      -22.22   +4.63    70
+Round 1, slew (66 buffers, 52 nets)    -107.06    -22.22   +4.63    18
+Round 1, setup (17 buffers, 43 sized)  +1.00      -22.22   +4.63    11
+Round 1, hold (260 buffers)            +1.00      +4.55    +6.20    11
+Round 1, slew and setup again          +1.00      +4.55    +6.20    4
+Round 1, changed nets routed again     +1.00      -5.93    +6.20    0
+Round 2, routed again                  +1.00      +4.55    +6.20    0
+=====================================  =========  =======  =======  ======
+
+Slack in ps in the flow's timing (hold repair with the slices' arcs at an
+early derate of 0.91), slew as pins over the limit. Setup ends at +1.0 ps
+against its 5 ps margin (u_slice7/req0_data[51], RSZ-0062).
+
+A first try of the stage with one round ended at -40.0 ps setup and
+-5.9 ps hold after its changed nets were routed again, so the stage runs a
+second round on the new routes.
+
+4. Detailed route
+=================
+
+``make top-route`` (12 threads) on the repaired database, at commit
+4d8b6fc:
+
+=====  ==============  ==============  ==============
+Pass   top_route_3     top_route_4     top_route_5
+=====  ==============  ==============  ==============
+0      22,126          29,243          27,200
+1      4,831           10,467          5,067
+2      4,299           9,529           3,782
+3      677             2,758           381
+4      76              1,583           142
+5      29              1,034           73
+6      13              729             35
+7      11              594             36
+8      ..              ..              25
+9      0               ..              5
+10     ..              111             5
+11     ..              ..              0
+=====  ==============  ==============  ==============
+
+The route ended clean after 2 h 13 min (top_route_3: 2 h 37 min on 8
+threads; top_route_4 stopped at 45 after 3 h 50 min). The 64 violations
+left after pass 5 lay at the spine's edges beside the slices' pin fields
+(x = 255, 282, 288 and 417 um), not in its centre. ``make top-final`` then
+wrote the GDS; the ECO stage did not run (section 5).
+
+5. Sign-off
+===========
+
+``signoff run signoff/hiz_top.toml --record`` on this top
+(``runs/pictures/top_route_5.png``) gives SIGNOFF FAIL. SIGNOFF_SUMMARY
+
+==========================  ==================  ==================
+Figure                      top_route_3         top_route_5
+==========================  ==================  ==================
+Setup at SS                 -31.0 ps            -71.9 ps
+                            (17 endpoints)      (240 endpoints)
+Hold at SS                  -26.0 ps            -19.4 ps
+Hold at FF                  -22.8 ps            -19.9 ps
+                            (112 endpoints)     (339 endpoints)
+Pins over 0.32 ns at SS     68                  62
+Clock pins over 60 ps, TT   3 (180.7 ps)        46 (115.8 ps)
+Port register skew          within 50 ps        99.0 ps at SS
+                                                (322 registers)
+==========================  ==================  ==================
+
+The flow's timing on global routes read +1.0 ps setup, +4.6 ps hold and
+no slew miss; the extracted layout reads 73 ps worse in setup. The worst
+setup path runs from the update router's return register through five
+placement buffers to u_slice3/upd3_data[19] at the die's east end. The
+slew misses are the input buffers of north port nets (input1102/A
+0.447 ns), as in top_route_3 (input1095/A 0.446 ns), which the flow's
+timing does not see. The clock misses are new: the lower density spread
+each leaf's registers, so 46 clock pins exceed the TT slew limit and 322
+port registers sit more than 50 ps from their clock's mean arrival.
+
+6. State and next step
 ======================
 
-Global routing has no overflow, and the centre's density is the lowest of
-the four top builds, so this database (build folder of this run, 5_1_grt)
-is the candidate for the next detailed route. It has not been routed in
-detail, and so it has no ECO, no GDS and no sign-off run.
+The lower density made detailed routing converge (0 violations in 2 h 13
+min against a stall at 45), and the repair on global routes removed the
+flow's slew and far-clock misses before routing. It cost clock quality and
+setup: the spread leaves and longer spine wires. The next build keeps the
+repair stage and a density between the two (the centre's peak at 53%
+routed, at 80% it stalled), limits the tree's leaf spread, and brings the
+north port nets' slew into the flow's timing. An ECO on this layout routes
+the whole top again (about 2 h 15 min) and did not fit this session.

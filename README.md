@@ -21,26 +21,27 @@ simulation code changed: the checks of every unit now arm after eight cycles
 of reset (commit dabc91f). The slice (hiz_slice) was rebuilt from that RTL to
 GDS and passes the full sign-off run with `--record`: **SIGNOFF PASS** at the
 slice level (run slice_route_3). The last full sign-off run of the top
-(hiz_top) with `--record` gives **SIGNOFF FAIL** (run top_route_3, the
-routed layout of top_route_2 with the slice of slice_route_3): setup, hold,
-clock slew and slew miss. The design as a whole is **not signed off**.
+(hiz_top) with `--record` gives **SIGNOFF FAIL** (run top_route_5, commit
+4d8b6fc, built from synthesis with the slice of slice_route_3 and routed
+without an ECO): setup, hold, clock slew, port register skew and slew miss.
+The design as a whole is **not signed off**.
 
-The slice's timing views now carry setup and hold tables over the input
-transition and a 320 ps slew limit on every data input (run top_eco_4),
-since the old views hid slews of up to 3.25 ns at slice pins from the top.
-The top was rebuilt from synthesis with them (run top_route_4): global
-routing has no overflow and +2.5 ps setup and +5.0 ps hold in the flow's
-timing, but its detailed route stalled at 45 violations after 14 passes in
-the spine's centre and was stopped. The figures below are therefore
-still those of top_route_3.
+top_route_5 placed the top at a density of 0.35 and repaired slew, clock
+slew, setup and hold on its global routes before detailed routing, which
+then ended clean in 2 h 13 min (top_route_4, at the stock density, had
+stalled at 45 violations). Its sign-off reads worse than top_route_3's in
+setup (-71.9 against -31.0 ps) and in clocks (46 clock pins over the slew
+limit against 3, and port register skew), since the lower density spread
+the spine's logic and each clock leaf; hold (-19.9 against -26.0 ps) and
+slew (62 pins against 68) read slightly better.
 
 ## Targets
 
 The following table compares the targets with the figures measured so far.
 Slice figures come from the sign-off run of slice_route_3 (commit dabc91f),
-top figures from the sign-off run of top_route_3 (run on commit 299e6ec,
-layout of top_route_2, flow bd8187a, database without ECO, slice views of
-that time without input-transition tables or pin slew limits). Paths
+top setup and hold from the sign-off run of top_route_5 (commit 4d8b6fc,
+database without ECO, slew-indexed slice views); the other top rows name
+their runs. Paths
 through the SRAM model rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -49,8 +50,8 @@ through the SRAM model rest on its typical-only view and are estimates.
 | Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
 | Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_3 |
 | Hold at SS and FF, slice | 0 ps | +25.6 ps at SS, +10.4 ps at FF | slice_route_3 |
-| Setup at SS, 5% OCV, top | 0 ps | -31.0 ps (17 endpoints) | top_route_3 |
-| Hold at SS and FF, top | 0 ps | -26.0 ps at SS, -22.8 ps at FF (112 endpoints) | top_route_3 |
+| Setup at SS, 5% OCV, top | 0 ps | -71.9 ps (240 endpoints); -31.0 ps in top_route_3 | top_route_5 |
+| Hold at SS and FF, top | 0 ps | -19.4 ps at SS, -19.9 ps at FF (339 endpoints) | top_route_5 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
 | SLVT share of instances | at most 35% | slice 16.96%, top 3.54%, whole design 15.37% (51,144 of 332,743) | top_route_3, scripts/slvt_share.tcl |
@@ -62,27 +63,31 @@ through the SRAM model rest on its typical-only view and are estimates.
 
 ## Open items
 
-- The top's sign-off run fails (runs/top_route_3), and each miss stands in
-  `signoff/pending`. Setup misses by 31.0 ps on 17 endpoints at slice
-  inputs, since the top's tree was balanced against the previous slice
-  views, and by 12.9 ps at ft_out[235]. Hold misses by 26.0 ps at SS and
-  22.8 ps at FF (112 endpoints at FF, scan and return-port registers).
-  Three register clock pins up to 130 um from their leaf buffer see 180.7
-  ps of slew at TT against 60 ps, and 68 pins exceed the 0.32 ns slew limit
-  at SS, the worst on north port nets that reach the spine through the
-  channels on M3 and M4.
+- The top's sign-off run fails (runs/top_route_5), and each miss stands in
+  `signoff/pending`. Setup misses by 71.9 ps on 240 endpoints, the worst
+  from the update router through five placement buffers to
+  u_slice3/upd3_data[19]; the flow's timing on global routes had read
+  +1.0 ps, so the extracted layout reads about 73 ps worse. Hold misses by
+  19.4 ps at SS and 19.9 ps at FF (339 endpoints at FF, scan inputs and
+  slice outputs into the result merge's FIFOs). 46 register clock pins see
+  up to 115.8 ps of slew at TT against 60 ps, and 322 port registers sit up
+  to 99.0 ps from their clock's mean arrival against 50 ps. 62 pins exceed
+  the 0.32 ns slew limit at SS, the input buffers of north port nets
+  (input1102/A 0.447 ns), which the flow's timing does not see. The best
+  top so far in setup and clocks is still top_route_3 (-31.0 ps, 3 clock
+  pins, routed at the stock density).
 - No ECO of the routed top has routed yet. The first stopped with
-  DRT-1231 because changed nets kept their wires. The second (top_eco_2)
-  stalled in detailed routing on double-width port nets, which the kit's
-  width table forbids. The fourth (top_eco_4, with the new slice views)
-  repaired top_route_3 to +5.8 ps setup and +4.0 ps hold in the flow's
-  timing with 1,459 slew and 500 hold buffers, but its incremental global
-  route ran 50 minutes in maze passes that could not clear the spine's
-  overflow and was stopped. The stage now ends that route after five
-  passes, and its hold repair takes the slices' clock-to-output arcs at an
-  early derate of 0.91, because the slice view's arcs come from the slice's
-  late analysis and read up to 15 ps too well for hold. The changed stage
-  has not run.
+  DRT-1231 because changed nets kept their wires, the second (top_eco_2)
+  stalled on double-width port nets, and the fourth (top_eco_4) in its
+  incremental global route. The fifth (top_eco_5, on top_route_3) repaired
+  to +5.8 ps setup and +4.0 ps hold in the flow's timing, routed its 3,625
+  changed nets globally in 6 minutes with a full global route, and then
+  stopped in its third detailed pass with DRT-1231 on a scan input whose
+  net had kept its wire: the router computes no access point for a net
+  that it reads as routed, and must move untouched nets beside the new
+  cells. The ECO stage therefore now routes every signal net again (the
+  cost of a full detailed route), and passes a routed top through
+  unchanged when it has nothing to repair. The changed stage has not run.
 - Flat timing misses (func SS setup -176.2 ps, hold -25.7 ps; func FF hold
   -23.4 ps; shift SS hold -25.7 ps, shift FF -23.4 ps; slice_route_3 and
   top_route_3). The check now takes the port references from the top's
@@ -94,8 +99,16 @@ through the SRAM model rest on its typical-only view and are estimates.
   view's late arcs), which the changed ECO stage covers.
 - The rebuilt top (top_route_4) did not finish detailed routing. All
   violations of its tenth pass lie in the spine's centre (x = 250 to
-  400 um), where the result merge's FIFOs and the new slice-net buffers
-  meet. The next attempt lowers the placement density there.
+  400 um), where the placer had gathered the units that talk to all eight
+  slices at 55 to 80% of each 10 um bin. top_route_5 places the top at a
+  density of 0.35 (peak 53% after global route), and a new stage repairs
+  slew, clock slew, setup and hold on the global routes before detailed
+  routing (+1.0 ps setup, +4.6 ps hold, no slew miss in the flow's timing),
+  since the flow's own setup repair removes buffers after its slew repair
+  and left 70 slew misses. Its detailed route then ended clean in
+  2 h 13 min, but the spread cost clock quality and setup (see the first
+  item); the next build takes a density between the two and limits the
+  tree's leaf spread.
 - The clock plan of the specification (section 8.1) is written and
   reviewed (doc/design_review.rst, section 4) but not built. The top still
   balances its flops against the slices through about 15 delay buffers
@@ -189,7 +202,7 @@ input.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes) |
 | `make top-picture` | a picture of the latest routed top |
 | `make signoff` | every level from the sources to GDS, then the sign-off command at both levels and `scripts/run_own_checks.sh` (hours) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
