@@ -147,12 +147,12 @@ A dash means that the stage was not reached.
      - top_route_4.rst
    * - top_route_5
      - hiz_top
-     - rebuilt at placement density 0.35, judged at global route, not routed in detail
-     - -4.0 (flow, global route)
-     - not measured
-     - +5.0 (flow, global route)
+     - rebuilt at placement density 0.35, repaired on global routes, routed, GDS, full sign-off with --record without ECO (OPEN)
+     - -71.9
+     - -4,241 (240 endpoints)
+     - -19.4 SS, -19.9 FF
      - 0 (global route)
-     - not routed
+     - 0 router violations; drc passes
      - 30,875 cells placed
      - top_route_5.rst
    * - top_eco_5

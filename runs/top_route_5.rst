@@ -141,7 +141,13 @@ wrote the GDS; the ECO stage did not run (section 5).
 ===========
 
 ``signoff run signoff/hiz_top.toml --record`` on this top
-(``runs/pictures/top_route_5.png``) gives SIGNOFF FAIL. SIGNOFF_SUMMARY
+(``runs/pictures/top_route_5.png``) gives::
+
+  SIGNOFF OPEN hiz_top (not signed off): 26 passed; open: slack, clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+drc passed on 406 of the die's 2,030 windows (1,808 s), as did lvs,
+routing, ir, power, gatesim, equiv and the rest.
 
 ==========================  ==================  ==================
 Figure                      top_route_3         top_route_5

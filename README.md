@@ -21,7 +21,7 @@ simulation code changed: the checks of every unit now arm after eight cycles
 of reset (commit dabc91f). The slice (hiz_slice) was rebuilt from that RTL to
 GDS and passes the full sign-off run with `--record`: **SIGNOFF PASS** at the
 slice level (run slice_route_3). The last full sign-off run of the top
-(hiz_top) with `--record` gives **SIGNOFF FAIL** (run top_route_5, commit
+(hiz_top) with `--record` gives **SIGNOFF OPEN**, not signed off (run top_route_5, commit
 4d8b6fc, built from synthesis with the slice of slice_route_3 and routed
 without an ECO): setup, hold, clock slew, port register skew and slew miss.
 The design as a whole is **not signed off**.
@@ -142,9 +142,11 @@ through the SRAM model rest on its typical-only view and are estimates.
 among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
 slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
 branches, mutants 90%). `signoff run signoff/hiz_top.toml --record` gives
-SIGNOFF FAIL (run top_route_3) with 25 checks passed, among them gatesim,
-levels, goals, crossings, structure, drc, lvs, routing, ir, power, equiv,
-coverage and mutants. The project's own scripts
+SIGNOFF OPEN, not signed off (run top_route_5), with 26 checks passed,
+among them gatesim, levels, goals, crossings, structure, drc (the deck on
+406 of the die's 2,030 windows), lvs, routing, ir, power, equiv, coverage
+and mutants, and slack, clocks and electrical open under their pending
+rows. The project's own scripts
 cover what the command does not measure, and each is seen to fail on its
 bad input in `scripts/test_checks.sh`:
 
