@@ -98,6 +98,16 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_chains.tcl
 # repaired once the constraints have been read again on the tree.
 export TOP_SDC                = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Arguments of the tree builder, in place of the flow's own. The trees
+# behind clock gates were left to the builder's own clustering, which gave
+# them no leaf buffers: in top_route_5 a branch buffer of the update
+# router's bus_clk sat 110 um from its six registers, whose clock slew read
+# 115.8 ps at TT against 60 ps. Every tree now clusters sinks in groups of
+# at most 10 within 30 um, the group size that the builder chose for the
+# ungated registers, at a smaller diameter than its 50 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
+                  -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

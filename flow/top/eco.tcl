@@ -61,7 +61,7 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 # ----------------------------------------------------------------------------
 # Clock pins far from their leaf buffer
 # ----------------------------------------------------------------------------
-split_far_clock_pins 100.0 eco_clock
+split_far_clock_pins 100.0 1000.0 eco_clock
 report_state "clock pins split"
 
 # ----------------------------------------------------------------------------

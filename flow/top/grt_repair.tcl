@@ -46,16 +46,23 @@ proc repair_round {round} {
   global_route -start_incremental
   if {$round == 1} {
     # The clock slew limit is 60 ps at TT. At SS the same pins read about
-    # a quarter higher, so pins over 75 ps at SS get their leaf wire split.
-    split_far_clock_pins 75.0 grt_clock
+    # a quarter higher, so pins over 75 ps at SS, and pins over 45 um from
+    # their driver, get their leaf wire split.
+    split_far_clock_pins 75.0 45.0 grt_clock
     report_state "round $round, clock pins split"
   }
 
-  # Buffers are kept in setup repair, so that it cannot join nets that
-  # slew repair has split
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # Margins against sign-off's extraction. On top_route_5, nets of 30 to
+  # 100 fF read 16% more capacitance there than on the global routes at the
+  # median and 33% at the 90th percentile (coupling on long parallel
+  # wires); sign-off read setup 73 ps, hold 24 ps and the worst slew 1.77
+  # times worse than this stage had left them (+1.0 ps, +4.6 ps, no slew
+  # miss). Slew is repaired to 25% under the limit, setup to 25 ps and hold
+  # to 20 ps of slack. Buffers are kept in setup repair, so that it cannot
+  # join nets that slew repair has split.
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
   report_state "round $round, slew repaired"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, setup repaired"
 
   # The slice view's clock-to-output arcs come from the slice's late
@@ -65,14 +72,14 @@ proc repair_round {round} {
   # at an early derate of 0.91 in place of the constraints' 0.95, which is
   # restored before the constraints are written.
   set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 10 -verbose
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
   set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
   report_state "round $round, hold repaired"
 
   # Hold buffers can load a net past its limit, and the buffers that mend
   # it cost setup
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, slew and setup repaired again"
 
   detailed_placement

@@ -1,5 +1,6 @@
 # ============================================================================
-# pin_spread.tcl : north and south pins spread to every fourth M7 track
+# pin_spread.tcl : north and south pins spread to every fourth M7 track,
+#                  clear of the channels between slice columns
 # ============================================================================
 
 # Over the slices M7 is the only free layer, so each north or south pin is
@@ -29,6 +30,33 @@ foreach supply {VDD VSS} {
 }
 set clock_box [[$block findBTerm clk] getBBox]
 lappend ::blocked [expr {[$clock_box xMin] - $spacing}] [expr {[$clock_box xMax] + $spacing}]
+
+# Channels between slice columns with a margin on each side. A pin at a
+# channel's edge was routed down the channel on M3 or M5 next to its
+# neighbours, not over the slice on M7: in top_route_5, 62 of 324 north
+# and 82 of 261 south pin nets ran 110 to 160 um below M7 in the channels,
+# rbe1_data[18] on M3 at 35.8 fF (29.1 fF of it coupling) against 26.8 fF
+# in the flow's estimate, and its input buffer missed the slew limit at
+# 0.447 ns. Over a slice's interior the straight M7 drop is shorter than any
+# path through a channel.
+set channel_margin [expr {int(10.0 * $dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hiz_slice"} continue
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -unique -integer -index 0 $columns]
+if {[llength $columns] != 4} {
+  error "pin_spread.tcl: [llength $columns] slice columns found, 4 expected"
+}
+set previous [$die xMin]
+foreach column $columns {
+  lassign $column left right
+  lappend ::blocked [expr {$previous - $channel_margin}] [expr {$left + $channel_margin}]
+  set previous $right
+}
+lappend ::blocked [expr {$previous - $channel_margin}] [$die xMax]
 
 proc free_column {x} {
   foreach {low high} $::blocked {

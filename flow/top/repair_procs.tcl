@@ -13,19 +13,28 @@ proc report_state {label} {
 # them (three distributor registers at 180.7 ps of clock slew at TT in
 # top_route_3, against 60 ps). A buffer halfway along the leaf wire splits
 # its delay and slew. Every clock pin whose slew exceeds the threshold (ps,
-# worst corner) gets one, named with the prefix. The count is returned.
-proc split_far_clock_pins {threshold prefix} {
+# worst corner), or which lies more than the distance (um) from its driver,
+# gets one, named with the prefix. The distance rule stands because the
+# estimate misreads such wires: in top_route_5 a register 110 um from its
+# leaf buffer read 68 ps at SS on the global routes and 123 ps in sign-off's
+# extraction. The count is returned.
+proc split_far_clock_pins {threshold distance prefix} {
   set fixes 0
+  set dbu [[ord::get_db_block] getDefUnits]
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] < $threshold} {
-      continue
-    }
     set net    [get_nets -of_objects $pin]
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
     set sink   [[sta::sta_to_db_pin $pin] getInst]
     set source [[sta::sta_to_db_pin $driver] getInst]
     lassign [$sink getLocation] sink_x sink_y
     lassign [$source getLocation] source_x source_y
+    set far [expr {abs($sink_x - $source_x) + abs($sink_y - $source_y) > $distance * $dbu}]
+    if {!$far && [get_property $pin slew_max] < $threshold} {
+      continue
+    }
     set x [expr {($sink_x + $source_x) / 2000.0}]
     set y [expr {($sink_y + $source_y) / 2000.0}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
