@@ -184,3 +184,108 @@ repair stage and a density between the two (the centre's peak at 53%
 routed, at 80% it stalled), limits the tree's leaf spread, and brings the
 north port nets' slew into the flow's timing. An ECO on this layout routes
 the whole top again (about 2 h 15 min) and did not fit this session.
+
+7. Sign-off's extraction against the flow's estimate
+====================================================
+
+Probes after the sign-off run (one OpenROAD session on the global-routed
+database with the flow's global-route parasitics, one on the final
+database with sign-off's SS parasitics, the top's constraints on the built
+tree in both) compared the same nets and pins:
+
+===============================  ===================  ===================
+Figure at SS                     Global routes        Sign-off extraction
+===============================  ===================  ===================
+rbe1_data[18] net capacitance    26.8 fF              35.8 fF (29.1 fF
+                                                      coupling)
+input1102/A slew                 252 ps               428 ps (447 ps in
+                                                      sign-off's report)
+_18935_ (INVx4) load, its slew   53.3 fF, 236 ps      73.6 fF, 375 ps
+u_upd_router.g_return[1].        68.4 ps              122.7 ps
+data_q[5]/CLK slew
+Worst setup                      +1.0 ps              -71.9 ps
+===============================  ===================  ===================
+
+Over all nets (the flow's SPEF written by ``estimate_parasitics
+-global_routing -spef_file``, against sign-off's), the ratio of extracted
+to estimated capacitance has a median of 0.97 for nets of 1 to 10 fF, 1.06
+for 10 to 30 fF and 1.16 for 30 to 100 fF, with a 90th percentile of 1.33;
+resistance reads 0.8 to 1.0 times the estimate. The misses come from the
+long nets, in three places read from the final DEF:
+
+- North and south pins at a channel's edge. 62 of the 324 north and 82 of
+  the 261 south pin nets run 110 to 160 um down the channels between slice
+  columns on M3 or M5, beside one another on adjacent tracks, not over the
+  slices on M7: rbe1_data[18] runs 151 um of M3 at x = 177.2 um beside
+  rbe1_data[53] at 177.237 um, 14.1 fF of coupling between the two. The
+  pins of those groups stood at 178 to 197 um and 330 to 362 um, within a
+  few microns of the channels (slice columns start at 177.98 and 354.24
+  um), so the router's shortest path used the channel.
+- Clock leaves behind gates. The update router's gated trees (77 to 86
+  sinks each) got no leaf buffers from the tree builder ("Leaf buffers 0",
+  86 um average sink wire). clkbuf_3_5_0 of g_return[1].bus_clk stands at
+  x = 242 um and its six registers at 352 to 358 um; the 104 um wire
+  carries 19 fF in the estimate and, with coupling in the spine, 31 fF
+  extracted.
+- Registers behind clock gates arrive late. Sign-off's clock arrivals at
+  SS put the register counters of u_regs 150 ps, the return registers of
+  the update router about 100 ps, and the distributor's skid registers up
+  to 115 ps after the port registers' mean (0.725 ns): the builder hangs
+  each gate at the depth of the ungated registers and its own tree adds
+  the gate's delay and two or three levels.
+
+A probe that moved each late gate's clock input to an earlier buffer of
+its branch (46 of 91 gates, at the tree stage's database) made them later,
+not earlier: the earlier buffers stand in the delay chains near the
+branch points, up to 100 um away, and the wire and the buffer that the
+probe put beside the gate cost more than the levels it skipped
+(g_return[3].u_bus_gate 84.5 ps late before, 136.1 ps after, against the
+same reference). It was not taken into the flow.
+
+8. Flat timing and own checks
+=============================
+
+``scripts/run_own_checks.sh`` on this top and the slice of slice_route_3:
+11 of 12 parts pass (sign-off outputs, scan shift of both levels, four
+states, IR-drop sum, SLVT share, both floorplan checks, channels,
+withdrawn macro). Flat timing fails:
+
+=====  ======  ===========  ==========  ==========================
+Mode   Corner  Setup WNS    Hold WNS    Top sign-off (views)
+=====  ======  ===========  ==========  ==========================
+func   SS      -80.5 ps     -30.1 ps    setup -71.9, hold -19.4
+func   FF      +124.4 ps    -19.9 ps    hold -19.9
+shift  SS      +275.2 ps    -30.1 ps
+shift  FF      +583.9 ps    -19.9 ps
+=====  ======  ===========  ==========  ==========================
+
+Flat timing and the top's sign-off with the slice views now agree within
+9 ps on setup and 11 ps on hold. On top_route_3, before the views carried
+slew limits and slew-indexed arcs, setup read -176.2 ps flat against
+-31.0 ps with the views. The worst flat hold endpoints are data inputs of
+the result merge's FIFO entries
+(u_res_merge.g_port[0].g_slice[3].u_fifo.g_entry[0].data_q[30]/D).
+
+9. Gate-level seeds and hand-off views
+======================================
+
+``scripts/gate_seeds.sh top`` on this top's final netlist (with the slice
+netlist of slice_route_3): built in 398 s, 96 runs in 169 s, 96 passed.
+
+``make views`` on this top and the slice of slice_route_3 wrote 35 views in
+13 minutes (``build/views/views.txt``) and every view read in its
+consumer. The top's Liberty models against the routed top in the
+OpenROAD session of ``scripts/read_views.tcl``, slow corner, tolerance
+4.0 ps (worst port of each group, ps)::
+
+  group     dir     figure  ports      model     routed    delta  status
+  register  input   hold       50      159.9      160.6    -0.84  pass
+  feed_in   input   setup     576     -176.7     -176.7    +0.00  pass
+  raster    input   hold      322      578.8      579.4    -0.96  pass
+  returns   input   setup     324     -346.8     -346.8    +0.00  pass
+  results   input   hold        2      624.7      625.1    -3.07  pass
+  results   output  late       98      967.6      967.6    -0.32  pass
+  scan      input   hold       36      528.9      530.0    -1.10  pass
+
+The typical and fast corners pass the same tolerance. These views are of
+a top that is not signed off.

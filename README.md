@@ -165,20 +165,18 @@ bad input in `scripts/test_checks.sh`:
 | `scripts/read_views.tcl`, `read_netlist_views.tcl`, `read_gds_views.py` | each hand-off view read by its consumer, model port timing within 4 ps of the routed top |
 
 `scripts/run_own_checks.sh` runs them all on the final builds. On the
-slice of slice_route_3 and the top of top_route_3, 12 of 13 parts pass:
+slice of slice_route_3 and the top of top_route_5, 11 of 12 parts pass:
 the sign-off outputs hold the final netlists, scan shift passes through
 all 4 slice chains and all 36 top chains, four-state simulation passes,
-the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.37%
-over the whole design, both floorplan checks and the channel check pass,
-and no file names the withdrawn macro. Flat timing fails, for the causes
-under open items. The flat check was then changed to take the top sign-off's
-port references and to time shift mode's port paths; run again on the same
-builds it reads func SS setup -176.2 ps and hold -25.7 ps, func FF hold
--23.4 ps, shift SS hold -25.7 ps and shift FF hold -23.4 ps.
+the IR-drop sum is within 3% on both rails, the SLVT share is within 35%,
+both floorplan checks and the channel check pass, and no file names the
+withdrawn macro. Flat timing fails with func SS setup -80.5 ps and hold
+-30.1 ps and FF hold -19.9 ps, within 9 ps (setup) and 11 ps (hold) of the
+top's sign-off with the slice views (runs/top_route_5, section 8).
 `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice netlist of
-slice_route_3; at the top it ran on the netlist of top_route_2 (96 of 96)
-and not yet on a final one. `make views` ran on the top of top_route_2 and
-not yet on the final builds.
+slice_route_3 and 96 of 96 on the top netlist of top_route_5. `make views`
+on the top of top_route_5 and the slice of slice_route_3 wrote 35 views in
+13 minutes, and every view read in its consumer.
 
 ## Tools
 
