@@ -58,8 +58,10 @@ proc repair_round {round} {
   # wires); sign-off read setup 73 ps, hold 24 ps and the worst slew 1.77
   # times worse than this stage had left them (+1.0 ps, +4.6 ps, no slew
   # miss). Slew is repaired to 25% under the limit, setup to 25 ps and hold
-  # to 20 ps of slack. Buffers are kept in setup repair, so that it cannot
-  # join nets that slew repair has split.
+  # to 10 ps of slack (at 20 ps, top_route_6's first try found 8,426 hold
+  # endpoints and stopped with RSZ-0060 after 4,610 buffers in 35 minutes).
+  # Buffers are kept in setup repair, so that it cannot join nets that slew
+  # repair has split.
   repair_design -slew_margin 25 -cap_margin 10 -verbose
   report_state "round $round, slew repaired"
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
@@ -72,7 +74,7 @@ proc repair_round {round} {
   # at an early derate of 0.91 in place of the constraints' 0.95, which is
   # restored before the constraints are written.
   set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
   set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
   report_state "round $round, hold repaired"
 
