@@ -108,6 +108,9 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
                   -buf_list {$(CTS_BUF_LIST)}
+# Clock gates over this many registers are cloned before the tree, 0 for
+# none (flow/top/cts_pre.tcl)
+export TOP_GATE_CLONE_LIMIT  ?= 0
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
