@@ -102,9 +102,12 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # behind clock gates were left to the builder's own clustering, which gave
 # them no leaf buffers: in top_route_5 a branch buffer of the update
 # router's bus_clk sat 110 um from its six registers, whose clock slew read
-# 115.8 ps at TT against 60 ps. Every tree now clusters sinks in groups of
-# at most 10 within 30 um, the group size that the builder chose for the
-# ungated registers, at a smaller diameter than its 50 um.
+# 115.8 ps at TT against 60 ps. Sinks are now clustered in groups of at
+# most 10 within 30 um, the group size that the builder chose for the
+# ungated registers, at a smaller diameter than its 50 um. In top_route_6
+# the builder kept its own choice for the gated trees (still no leaf
+# buffers there); the far clock pins are split on the global routes
+# (flow/top/grt_repair.tcl), and clock slew at sign-off fell to one pin.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
                   -buf_list {$(CTS_BUF_LIST)}

@@ -165,3 +165,23 @@ A dash means that the stage was not reached.
      - 2,878 router violations at pass 1
      - 2,154 cells changed, 3,625 nets rerouted
      - top_eco_5.rst
+   * - top_route_6
+     - hiz_top
+     - rebuilt with pins off the channels, the tree builder's sink clustering set, repair on global routes at sign-off margins; routed, GDS, full sign-off with --record without ECO (OPEN)
+     - -61.4
+     - -526 (39 endpoints)
+     - -20.9 SS, -29.4 FF
+     - 0 (global route)
+     - 0 router violations; drc passes
+     - 30,862 cells placed, 46,053 after repair on global routes
+     - top_route_6.rst
+   * - top_cts_7
+     - hiz_top
+     - clock tree on top_route_6's placement with clock gates cloned (at most 12 registers a copy); judged at the tree, not routed
+     - -73.0 (flow, after the tree's repair)
+     - not measured
+     - +5.0 (flow, 4,627 hold buffers)
+     - -
+     - -
+     - 91 gates, 346 copies
+     - top_cts_7.rst

@@ -12,7 +12,7 @@ register block and a 576-bit feedthrough, around eight hardened slices of
 banks, because the new SRAM release withdraws the 256x128 macro. The target is
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top, run top_route_2](runs/pictures/top_route_2.png)
+![Routed top, run top_route_6](runs/pictures/top_route_6.png)
 
 ## Status
 
@@ -21,26 +21,33 @@ simulation code changed: the checks of every unit now arm after eight cycles
 of reset (commit dabc91f). The slice (hiz_slice) was rebuilt from that RTL to
 GDS and passes the full sign-off run with `--record`: **SIGNOFF PASS** at the
 slice level (run slice_route_3). The last full sign-off run of the top
-(hiz_top) with `--record` gives **SIGNOFF OPEN**, not signed off (run top_route_5, commit
-4d8b6fc, built from synthesis with the slice of slice_route_3 and routed
-without an ECO): setup, hold, clock slew, port register skew and slew miss.
-The design as a whole is **not signed off**.
+(hiz_top) with `--record` gives **SIGNOFF OPEN**, not signed off (run
+top_route_6, commits 7942f0b and 9ad9688, built from synthesis with the
+slice of slice_route_3 and routed without an ECO): setup, hold, port
+register skew, one clock pin's slew and 14 slew misses. The design as a
+whole is **not signed off**.
 
-top_route_5 placed the top at a density of 0.35 and repaired slew, clock
-slew, setup and hold on its global routes before detailed routing, which
-then ended clean in 2 h 13 min (top_route_4, at the stock density, had
-stalled at 45 violations). Its sign-off reads worse than top_route_3's in
-setup (-71.9 against -31.0 ps) and in clocks (46 clock pins over the slew
-limit against 3, and port register skew), since the lower density spread
-the spine's logic and each clock leaf; hold (-19.9 against -26.0 ps) and
-slew (62 pins against 68) read slightly better.
+top_route_6 answers what top_route_5's sign-off extraction showed: pins
+at the channels' edges had sent 144 pin nets down the channels on M3 and
+M5, the trees behind clock gates had no leaf buffers, and long nets read
+16 to 33% more capacitance than the flow's estimate. Its pins keep 10 um
+from the channels, far clock pins are split and slew, setup and hold are
+repaired on the global routes with margins against that extraction. The
+detailed route ended clean (2 h 3 min). Against top_route_5, setup went
+from -71.9 ps on 240 endpoints to -61.4 ps on 39, hold at FF from 339
+endpoints to 35 (but -29.4 against -19.9 ps), slew misses from 62 to 14,
+clock slew misses from 46 pins to one, and port register skew from 322
+registers over to 29 (but 139.8 against 99.0 ps). The worst setup, hold
+and skew figures all lie on one clock leaf at the die's west end, which
+hangs 257 um of clock wire from a branch at the centre
+(runs/top_route_6).
 
 ## Targets
 
 The following table compares the targets with the figures measured so far.
 Slice figures come from the sign-off run of slice_route_3 (commit dabc91f),
-top setup and hold from the sign-off run of top_route_5 (commit 4d8b6fc,
-database without ECO, slew-indexed slice views); the other top rows name
+top setup and hold from the sign-off run of top_route_6 (commit 9ad9688,
+database without ECO); the other top rows name
 their runs. Paths
 through the SRAM model rest on its typical-only view and are estimates.
 
@@ -50,8 +57,8 @@ through the SRAM model rest on its typical-only view and are estimates.
 | Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
 | Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_3 |
 | Hold at SS and FF, slice | 0 ps | +25.6 ps at SS, +10.4 ps at FF | slice_route_3 |
-| Setup at SS, 5% OCV, top | 0 ps | -71.9 ps (240 endpoints); -31.0 ps in top_route_3 | top_route_5 |
-| Hold at SS and FF, top | 0 ps | -19.4 ps at SS, -19.9 ps at FF (339 endpoints) | top_route_5 |
+| Setup at SS, 5% OCV, top | 0 ps | -61.4 ps (39 endpoints); -71.9 ps in top_route_5, -31.0 ps in top_route_3 | top_route_6 |
+| Hold at SS and FF, top | 0 ps | -20.9 ps at SS, -29.4 ps at FF (35 endpoints) | top_route_6 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
 | SLVT share of instances | at most 35% | slice 16.96%, top 3.54%, whole design 15.37% (51,144 of 332,743) | top_route_3, scripts/slvt_share.tcl |
@@ -63,19 +70,27 @@ through the SRAM model rest on its typical-only view and are estimates.
 
 ## Open items
 
-- The top's sign-off run fails (runs/top_route_5), and each miss stands in
-  `signoff/pending`. Setup misses by 71.9 ps on 240 endpoints, the worst
-  from the update router through five placement buffers to
-  u_slice3/upd3_data[19]; the flow's timing on global routes had read
-  +1.0 ps, so the extracted layout reads about 73 ps worse. Hold misses by
-  19.4 ps at SS and 19.9 ps at FF (339 endpoints at FF, scan inputs and
-  slice outputs into the result merge's FIFOs). 46 register clock pins see
-  up to 115.8 ps of slew at TT against 60 ps, and 322 port registers sit up
-  to 99.0 ps from their clock's mean arrival against 50 ps. 62 pins exceed
-  the 0.32 ns slew limit at SS, the input buffers of north port nets
-  (input1102/A 0.447 ns), which the flow's timing does not see. The best
-  top so far in setup and clocks is still top_route_3 (-31.0 ps, 3 clock
-  pins, routed at the stock density).
+- The top's sign-off run fails (runs/top_route_6), and each miss stands in
+  `signoff/pending`. Setup misses by 61.4 ps on 39 endpoints, hold by
+  20.9 ps at SS and 29.4 ps at FF (35 endpoints at FF), port register skew
+  reaches 139.8 ps against 50 ps on 29 registers, one register clock pin
+  sees 61.1 ps of slew at TT against 60 ps, and 14 pins exceed the 0.32 ns
+  slew limit at SS (place26452/A 0.440 ns). The worst setup path, the worst
+  hold at FF and the worst skew lie on the distributor's skid and credit
+  registers at the die's west end, on one leaf buffer that the tree builder
+  hung 257 um of clock wire from a branch at the die's centre (0.872 ns at
+  SS against a mean of 0.732 ns). The other misses run from the update
+  router's return registers into u_slice7 and u_slice3 (setup) and from
+  slice outputs into the result merge's FIFOs (hold). This is the third
+  recorded attempt at the routed top since the slice views changed
+  (top_route_4 stalled in detailed routing, top_route_5 and top_route_6
+  signed off OPEN).
+- Clock gate cloning before the tree (flow/top/clock_gates.tcl,
+  TOP_GATE_CLONE_LIMIT, off by default) was judged at the tree only
+  (runs/top_cts_7): it took register clock pins more than 50 ps from the
+  mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
+  estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
+  not been globally routed.
 - No ECO of the routed top has routed yet. The first stopped with
   DRT-1231 because changed nets kept their wires, the second (top_eco_2)
   stalled on double-width port nets, and the fourth (top_eco_4) in its
@@ -88,27 +103,16 @@ through the SRAM model rest on its typical-only view and are estimates.
   cells. The ECO stage therefore now routes every signal net again (the
   cost of a full detailed route), and passes a routed top through
   unchanged when it has nothing to repair. The changed stage has not run.
-- Flat timing misses (func SS setup -176.2 ps, hold -25.7 ps; func FF hold
-  -23.4 ps; shift SS hold -25.7 ps, shift FF -23.4 ps; slice_route_3 and
-  top_route_3). The check now takes the port references from the top's
-  sign-off, so its port hold misses agree with the top's within 1 ps, and
-  shift mode times its port paths. The setup misses are slews of up to
-  1.38 ns at slice inputs inside the slices, which the old slice views hid;
-  top_route_4 buffers those nets, and its flat timing has not run. Hold on
-  slice outputs reads 5 to 15 ps worse flat than in the top's timing (the
-  view's late arcs), which the changed ECO stage covers.
-- The rebuilt top (top_route_4) did not finish detailed routing. All
-  violations of its tenth pass lie in the spine's centre (x = 250 to
-  400 um), where the placer had gathered the units that talk to all eight
-  slices at 55 to 80% of each 10 um bin. top_route_5 places the top at a
-  density of 0.35 (peak 53% after global route), and a new stage repairs
-  slew, clock slew, setup and hold on the global routes before detailed
-  routing (+1.0 ps setup, +4.6 ps hold, no slew miss in the flow's timing),
-  since the flow's own setup repair removes buffers after its slew repair
-  and left 70 slew misses. Its detailed route then ended clean in
-  2 h 13 min, but the spread cost clock quality and setup (see the first
-  item); the next build takes a density between the two and limits the
-  tree's leaf spread.
+- Flat timing misses on top_route_5 (func SS setup -80.5 ps, hold
+  -30.1 ps; FF hold -19.9 ps; the same hold in shift mode). It now agrees
+  with the top's sign-off with the slice views within 9 ps on setup and
+  11 ps on hold, so its misses are the top's own (runs/top_route_5,
+  section 8).
+- top_route_4, at the stock placement density, did not finish detailed
+  routing: the placer had gathered the units that talk to all eight slices
+  in the spine's centre at 55 to 80% of each 10 um bin. Since top_route_5
+  the top is placed at a density of 0.35 and repaired on its global routes
+  before detailed routing, and both later builds routed clean.
 - The clock plan of the specification (section 8.1) is written and
   reviewed (doc/design_review.rst, section 4) but not built. The top still
   balances its flops against the slices through about 15 delay buffers
@@ -142,7 +146,7 @@ through the SRAM model rest on its typical-only view and are estimates.
 among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
 slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
 branches, mutants 90%). `signoff run signoff/hiz_top.toml --record` gives
-SIGNOFF OPEN, not signed off (run top_route_5), with 26 checks passed,
+SIGNOFF OPEN, not signed off (run top_route_6), with 26 checks passed,
 among them gatesim, levels, goals, crossings, structure, drc (the deck on
 406 of the die's 2,030 windows), lvs, routing, ir, power, equiv, coverage
 and mutants, and slack, clocks and electrical open under their pending
