@@ -188,3 +188,25 @@ west end's clock: a tap of the tree at the distributor, so that its
 registers stop hanging off a branch at the centre; then clock gate cloning
 (top_cts_7) judged at global route, and an ECO of the routed top for the
 few endpoints left, which now routes the whole top again (about 2 h).
+
+7. Flat timing and own checks
+=============================
+
+``scripts/run_own_checks.sh`` on this top and the slice of slice_route_3:
+11 of 12 parts pass (sign-off outputs, scan shift of both levels, four
+states, IR-drop sum 1.63% on VDD and 1.78% on VSS, SLVT share 15.69% over
+the whole design and 7.59% at the top, both floorplan checks, channels,
+withdrawn macro). Flat timing fails:
+
+=====  ======  ===========  ==========  ==========================
+Mode   Corner  Setup WNS    Hold WNS    Top sign-off (views)
+=====  ======  ===========  ==========  ==========================
+func   SS      -61.4 ps     -22.4 ps    setup -61.4, hold -20.9
+func   FF      +170.5 ps    -27.4 ps    hold -29.4
+shift  SS      +270.2 ps    -22.4 ps
+shift  FF      +583.3 ps    -27.4 ps
+=====  ======  ===========  ==========  ==========================
+
+Flat timing and the top's sign-off with the slice views agree within
+2 ps. Not run on this top: ``scripts/gate_seeds.sh`` and ``make views``
+(both ran on top_route_5).

@@ -61,8 +61,8 @@ through the SRAM model rest on its typical-only view and are estimates.
 | Hold at SS and FF, top | 0 ps | -20.9 ps at SS, -29.4 ps at FF (35 endpoints) | top_route_6 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
-| SLVT share of instances | at most 35% | slice 16.96%, top 3.54%, whole design 15.37% (51,144 of 332,743) | top_route_3, scripts/slvt_share.tcl |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_3, top_route_3, scripts/ir_sum.py |
+| SLVT share of instances | at most 35% | slice 16.96%, top 7.59%, whole design 15.69% (53,246 of 339,437) | top_route_6, scripts/slvt_share.tcl |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_3, top_route_6, scripts/ir_sum.py |
 | Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | own check on both levels |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | slice_route_3 |
 | Top cells of its own | about 17,000 | 20,553 synthesized, 39,359 placed | top_route_2 |
@@ -103,11 +103,10 @@ through the SRAM model rest on its typical-only view and are estimates.
   cells. The ECO stage therefore now routes every signal net again (the
   cost of a full detailed route), and passes a routed top through
   unchanged when it has nothing to repair. The changed stage has not run.
-- Flat timing misses on top_route_5 (func SS setup -80.5 ps, hold
-  -30.1 ps; FF hold -19.9 ps; the same hold in shift mode). It now agrees
-  with the top's sign-off with the slice views within 9 ps on setup and
-  11 ps on hold, so its misses are the top's own (runs/top_route_5,
-  section 8).
+- Flat timing misses on top_route_6 (func SS setup -61.4 ps, hold
+  -22.4 ps; FF hold -27.4 ps; the same hold in shift mode). It agrees with
+  the top's sign-off with the slice views within 2 ps (-61.4, -20.9 and
+  -29.4 ps), so its misses are the top's own (runs/top_route_6, section 7).
 - top_route_4, at the stock placement density, did not finish detailed
   routing: the placer had gathered the units that talk to all eight slices
   in the spine's centre at 55 to 80% of each 10 um bin. Since top_route_5
@@ -169,18 +168,20 @@ bad input in `scripts/test_checks.sh`:
 | `scripts/read_views.tcl`, `read_netlist_views.tcl`, `read_gds_views.py` | each hand-off view read by its consumer, model port timing within 4 ps of the routed top |
 
 `scripts/run_own_checks.sh` runs them all on the final builds. On the
-slice of slice_route_3 and the top of top_route_5, 11 of 12 parts pass:
+slice of slice_route_3 and the top of top_route_6, 11 of 12 parts pass:
 the sign-off outputs hold the final netlists, scan shift passes through
 all 4 slice chains and all 36 top chains, four-state simulation passes,
-the IR-drop sum is within 3% on both rails, the SLVT share is within 35%,
-both floorplan checks and the channel check pass, and no file names the
-withdrawn macro. Flat timing fails with func SS setup -80.5 ps and hold
--30.1 ps and FF hold -19.9 ps, within 9 ps (setup) and 11 ps (hold) of the
-top's sign-off with the slice views (runs/top_route_5, section 8).
+the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.69%
+over the whole design, both floorplan checks and the channel check pass,
+and no file names the withdrawn macro. Flat timing fails with func SS
+setup -61.4 ps and hold -22.4 ps and FF hold -27.4 ps, within 2 ps of the
+top's sign-off with the slice views (runs/top_route_6, section 7).
 `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice netlist of
-slice_route_3 and 96 of 96 on the top netlist of top_route_5. `make views`
-on the top of top_route_5 and the slice of slice_route_3 wrote 35 views in
-13 minutes, and every view read in its consumer.
+slice_route_3 and 96 of 96 on the top netlist of top_route_5; it has not
+run on top_route_6's. `make views` on the top of top_route_5 and the slice
+of slice_route_3 wrote 35 views in 13 minutes, every view read in its
+consumer, and the top's Liberty models matched the routed top's port
+timing within 4 ps; it has not run on top_route_6.
 
 ## Tools
 
