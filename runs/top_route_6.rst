@@ -208,5 +208,12 @@ shift  FF      +583.3 ps    -27.4 ps
 =====  ======  ===========  ==========  ==========================
 
 Flat timing and the top's sign-off with the slice views agree within
-2 ps. Not run on this top: ``scripts/gate_seeds.sh`` and ``make views``
-(both ran on top_route_5).
+2 ps.
+
+``scripts/gate_seeds.sh top`` on this top's netlist: built in 370 s, 96
+runs in 146 s, 96 passed. ``make views`` on this top and the slice of
+slice_route_3: 35 views in 12 minutes, every view read in its consumer,
+and the top's Liberty models against the routed top compared 8,176 port
+figures at each corner with no difference over the 4 ps tolerance (the
+largest of a group's worst ports, 1.4 ps). These views are of a top that
+is not signed off.

@@ -177,11 +177,12 @@ and no file names the withdrawn macro. Flat timing fails with func SS
 setup -61.4 ps and hold -22.4 ps and FF hold -27.4 ps, within 2 ps of the
 top's sign-off with the slice views (runs/top_route_6, section 7).
 `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice netlist of
-slice_route_3 and 96 of 96 on the top netlist of top_route_5; it has not
-run on top_route_6's. `make views` on the top of top_route_5 and the slice
-of slice_route_3 wrote 35 views in 13 minutes, every view read in its
+slice_route_3 and 96 of 96 on the top netlist of top_route_6 (and of
+top_route_5). `make views` on the top of top_route_6 and the slice of
+slice_route_3 wrote 35 views in 12 minutes, every view read in its
 consumer, and the top's Liberty models matched the routed top's port
-timing within 4 ps; it has not run on top_route_6.
+timing at all three corners (8,176 port figures each, none over the 4 ps
+tolerance). These views are of a top that is not signed off.
 
 ## Tools
 
