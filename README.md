@@ -65,7 +65,7 @@ through the SRAM model rest on its typical-only view and are estimates.
 | Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_3, top_route_6, scripts/ir_sum.py |
 | Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | own check on both levels |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | slice_route_3 |
-| Top cells of its own | about 17,000 | 20,553 synthesized, 39,359 placed | top_route_2 |
+| Top cells of its own | about 17,000 | 20,614 synthesized, 30,862 placed, 46,053 after repair on global routes | top_route_6 |
 | Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1) | top_route_3 |
 
 ## Open items
