@@ -114,7 +114,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Clock gates over this many registers are cloned before the tree, 0 for
 # none (flow/top/cts_pre.tcl)
 export TOP_GATE_CLONE_LIMIT  ?= 0
+# Branches of the built tree whose registers arrive more than this many ps
+# after the registers' mean, and slice clock pins more than this many ps
+# before the slice pins' median, are mended (flow/top/clock_balance.tcl)
+export TOP_LATE_BRANCH_PS    ?= 50
+export TOP_SLICE_CLOCK_PS    ?= 20
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
+# The ECO's routing scope and the halo of its changed cells (flow/top.mk)
+export TOP_ECO_REROUTE       ?= changed
+export TOP_ECO_HALO_UM       ?= 2
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5

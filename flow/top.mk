@@ -11,6 +11,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 TOP_BUILD   = $(PROJECT_ROOT)/build/flow_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/hiz_top/base
 TOP_VIEWS   = $(TOP_BUILD)/slice_views
+TOP_LOGS    = $(TOP_BUILD)/logs/asap7/hiz_top/base
 
 TOP_FLOW    = $(MAKE) -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hiz_top.mk \
@@ -98,13 +99,28 @@ top-route:
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Clock slew, slew, setup and hold repair on the routed top, from its own
-# extraction, with every signal net routed again. The stage rewrites
-# 5_route.odb from the filled database, so it can run again.
+# extraction. TOP_ECO_REROUTE = all routes every signal net again (about
+# 2 h); changed routes only the changed cells' nets and their neighbours'
+# (flow/top/eco.tcl), and the routing step is tried again, up to five times,
+# with the net of each pin that the router stops on (DRT-1231). The stage
+# rewrites 5_route.odb from the filled database, so it can run again.
+TOP_ECO_REROUTE ?= changed
+TOP_ECO_HALO_UM ?= 2
 top-eco:
-	rm -f $(TOP_RESULTS)/5_3_fillcell.spef
+	rm -f $(TOP_RESULTS)/5_3_fillcell.spef $(TOP_RESULTS)/5_5_eco_placed.odb \
+	      $(TOP_RESULTS)/5_5_eco_nets.txt $(TOP_RESULTS)/5_5_eco_extra_nets.txt
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
-	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
+	  for try in 1 2 3 4 5; do \
+	    $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
+	    grep -q "is added for the next try" $(TOP_LOGS)/5_5_eco_route_$$try.log || exit 1; \
+	  done; \
+	  echo "top-eco: routing stopped on a pin without access point five times"; exit 1; \
+	fi
 
 top-final:
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) do-finish

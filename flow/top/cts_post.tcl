@@ -10,6 +10,16 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Late branches of the built tree are hung from earlier nets of the same
+# tree (flow/top/clock_balance.tcl). With the clock wires taken at M5's
+# resistance, the arrivals that this stage reads at the registers agreed
+# with sign-off's extraction of top_route_6 within 2.9 ps at the median and
+# 9.1 ps at the 90th percentile, relative to the mean, so the tree stage can
+# judge them.
+source [file join [file dirname [info script]] clock_balance.tcl]
+retap_late_branches clk $::env(TOP_LATE_BRANCH_PS) BUFx12f_ASAP7_75t_L cts_feed
+estimate_parasitics -placement
+
 # Scan chains run by location across branches of the tree that arrive up
 # to 140 ps apart, so hold repair needs more buffers than the resizer's
 # default share of the instances.

@@ -42,6 +42,7 @@ set clean [expr {[sta::worst_slack -corner slow -max] >= 0.0
 set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 if {$clean} {
   utl::report "eco: nothing to repair, the routed database passes through"
+  file delete -force $results/5_5_eco_placed.odb $results/5_5_eco_nets.txt
   orfs_write_db $results/5_route.odb
   exit
 }
@@ -102,13 +103,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-orfs_write_db $results/5_5_eco_placed.odb
 
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-# The changed cells are counted for the record. Every signal net then
-# loses its wire and is routed again from a full global route.
+# With TOP_ECO_REROUTE = all, every signal net loses its wire and the whole
+# top is routed again from a full global route (about 2 h).
 #
 # Keeping the untouched nets' wires failed twice. In the first ECO the
 # changed nets kept theirs, and the router stopped with DRT-1231 (a pin
@@ -121,38 +121,89 @@ orfs_write_db $results/5_5_eco_placed.odb
 # ripped that net up. The router computes no access point for a pin whose
 # net it reads as routed, so any untouched net that it must move stops it.
 #
-# The incremental global route (global_route -end_incremental) is not used
-# either: it spent 50 minutes in top_eco_4 and 45 in top_eco_5 in maze
-# passes without an end, where a full global route of the top takes under
-# two minutes.
-set changed_insts 0
+# With TOP_ECO_REROUTE = changed (for an ECO of tens of cells, not
+# thousands), the nets of the changed cells and of every cell within
+# TOP_ECO_HALO_UM of one lose their wires, so that the untouched nets beside
+# new cells are routed again with them, and flow/top/eco_route.tcl adds the
+# net of any pin that the router still stops on (top.mk retries it).
+#
+# The incremental global route (global_route -end_incremental) is not used:
+# it spent 50 minutes in top_eco_4 and 45 in top_eco_5 in maze passes
+# without an end, where a full global route routes only the nets without
+# wires and counts the others' wires as used (6 min in top_eco_5).
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]
       || $old_location($name) ne [$inst getLocation]} {
-    incr changed_insts
+    lappend changed $inst
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
+set nets {}
+if {$::env(TOP_ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    lappend nets $net
+  }
+} elseif {$::env(TOP_ECO_REROUTE) eq "changed"} {
+  set dbu  [$block getDefUnits]
+  set halo [expr {int($::env(TOP_ECO_HALO_UM) * $dbu)}]
+  # Cells in buckets of 10 um, so that each changed cell looks at its own
+  # bucket and the eight around it
+  set bucket [expr {10 * $dbu}]
+  array set cells {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    lappend cells([expr {$x / $bucket}],[expr {$y / $bucket}]) $inst
+  }
+  set near {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    lassign [$inst getLocation] x y
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key [expr {$x / $bucket + $i}],[expr {$y / $bucket + $j}]
+        if {![info exists cells($key)]} {
+          continue
+        }
+        foreach other $cells($key) {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          lappend near $other
+        }
+      }
+    }
+  }
+  foreach inst [concat $changed $near] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+} else {
+  utl::error FLW 921 "eco.tcl: TOP_ECO_REROUTE must be all or changed, not $::env(TOP_ECO_REROUTE)"
+}
+set names {}
+foreach net $nets {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  lappend names [$net getName]
 }
-utl::report "eco: $changed_insts new, resized or moved cells, [llength $slew_nets] nets over the slew limit, $rerouted wires removed"
-global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
-
-# ----------------------------------------------------------------------------
-# Routing, fill and database
-# ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] drt_pre.tcl]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $results/5_route.odb
+set names [lsort -unique $names]
+set file [open $results/5_5_eco_nets.txt w]
+puts $file [join $names "\n"]
+close $file
+utl::report "eco: [llength $changed] new, resized or moved cells, [llength $slew_nets] nets over the slew limit, [llength $names] nets to route again ($::env(TOP_ECO_REROUTE))"
+orfs_write_db $results/5_5_eco_placed.odb
+orfs_write_sdc $results/5_5_eco_placed.sdc

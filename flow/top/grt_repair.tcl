@@ -26,6 +26,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] grt_pre.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # insert_buffer legalizes each new buffer through the detailed placer,
 # which crashed (signal 8 in Opendp::pointOffMacro) until the placer had
@@ -45,10 +46,19 @@ report_state "global route"
 proc repair_round {round} {
   global_route -start_incremental
   if {$round == 1} {
+    # The slice clock pins are judged on the global routes: the tree
+    # stage's estimate read them up to 62 ps away from sign-off's
+    # extraction relative to the registers' mean (u_slice0 in
+    # top_route_6), the global routes within 14 ps but for u_slice7 (31).
+    # The delay buffers go in first: insert_buffer stops with EST-0104
+    # once the far clock pins' copies have been made by odb.
+    delay_early_slice_clocks $::env(TOP_SLICE_CLOCK_PS) BUFx4f_ASAP7_75t_L grt_slice_clock -global_routing
+    report_state "round $round, slice clock pins balanced"
     # The clock slew limit is 60 ps at TT. At SS the same pins read about
     # a quarter higher, so pins over 75 ps at SS, and pins over 45 um from
     # their driver, get their leaf wire split.
     split_far_clock_pins 75.0 45.0 grt_clock
+    estimate_parasitics -global_routing
     report_state "round $round, clock pins split"
   }
 
