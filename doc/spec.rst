@@ -616,6 +616,25 @@ Where a chain must pass from one tap's branch to another, a DLLx1 lockup
 latch is placed between the two flops. Shift-mode hold then needs buffers
 only where a chain crosses within one branch.
 
+The trunk above is not built yet. The top's tree is the tree builder's,
+mended in three steps (flow/top/clock_balance.tcl and
+flow/top/repair_procs.tcl, first run in top_route_8):
+
+- After the tree, each topmost branch whose registers arrive on their mean
+  more than 50 ps after the mean of the clk registers gets a BUFx12f feed
+  of its own from an earlier net of the same tree, beside the ancestor
+  whose output arrival takes out most of the lateness. The tree stage's
+  estimate, with the clock wires at M5's resistance, reads each register's
+  arrival relative to the mean within 2.9 ps of sign-off's extraction at
+  the median (top_route_6).
+- On the global routes, every slice clock pin more than 20 ps before the
+  median of the eight gets delay buffers beside it until it is within
+  20 ps.
+- On the global routes, a register clock pin more than 45 um from its
+  driver, or over 75 ps of slew at SS, gets a copy of its driving buffer
+  beside it, fed from the driver's input net, so that it arrives with the
+  driver's other registers.
+
 Scan is added by the project's scan script, which swaps flops for SDFH cells and
 stitches chains by location. The chains are listed in the following table.
 

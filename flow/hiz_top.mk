@@ -122,7 +122,7 @@ export TOP_SLICE_CLOCK_PS    ?= 20
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 # The ECO's routing scope and the halo of its changed cells (flow/top.mk)
 export TOP_ECO_REROUTE       ?= changed
-export TOP_ECO_HALO_UM       ?= 2
+export TOP_ECO_HALO_UM       ?= 0.5
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5

@@ -105,17 +105,17 @@ top-route:
 # with the net of each pin that the router stops on (DRT-1231). The stage
 # rewrites 5_route.odb from the filled database, so it can run again.
 TOP_ECO_REROUTE ?= changed
-TOP_ECO_HALO_UM ?= 2
+TOP_ECO_HALO_UM ?= 0.5
 top-eco:
 	rm -f $(TOP_RESULTS)/5_3_fillcell.spef $(TOP_RESULTS)/5_5_eco_placed.odb \
-	      $(TOP_RESULTS)/5_5_eco_nets.txt $(TOP_RESULTS)/5_5_eco_extra_nets.txt
+	      $(TOP_RESULTS)/5_5_eco_cells.txt $(TOP_RESULTS)/5_5_eco_extra_nets.txt
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
-	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
 	  for try in 1 2 3 4 5; do \
-	    $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl \
+	    $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
+	      run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl \
 	      RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
 	    grep -q "is added for the next try" $(TOP_LOGS)/5_5_eco_route_$$try.log || exit 1; \
 	  done; \

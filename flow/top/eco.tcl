@@ -42,7 +42,7 @@ set clean [expr {[sta::worst_slack -corner slow -max] >= 0.0
 set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 if {$clean} {
   utl::report "eco: nothing to repair, the routed database passes through"
-  file delete -force $results/5_5_eco_placed.odb $results/5_5_eco_nets.txt
+  file delete -force $results/5_5_eco_placed.odb $results/5_5_eco_cells.txt
   orfs_write_db $results/5_route.odb
   exit
 }
@@ -121,11 +121,12 @@ check_placement -verbose
 # ripped that net up. The router computes no access point for a pin whose
 # net it reads as routed, so any untouched net that it must move stops it.
 #
-# With TOP_ECO_REROUTE = changed (for an ECO of tens of cells, not
+# With TOP_ECO_REROUTE = changed (for an ECO of hundreds of cells, not
 # thousands), the nets of the changed cells and of every cell within
 # TOP_ECO_HALO_UM of one lose their wires, so that the untouched nets beside
-# new cells are routed again with them, and flow/top/eco_route.tcl adds the
-# net of any pin that the router still stops on (top.mk retries it).
+# new cells are routed again with them, and the net of any pin that the
+# router still stops on is added (top.mk tries again). The stage writes the
+# changed cells (5_5_eco_cells.txt); flow/top/eco_route.tcl finds the nets.
 #
 # The incremental global route (global_route -end_incremental) is not used:
 # it spent 50 minutes in top_eco_4 and 45 in top_eco_5 in maze passes
@@ -139,71 +140,11 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set nets {}
-if {$::env(TOP_ECO_REROUTE) eq "all"} {
-  foreach net [$block getNets] {
-    lappend nets $net
-  }
-} elseif {$::env(TOP_ECO_REROUTE) eq "changed"} {
-  set dbu  [$block getDefUnits]
-  set halo [expr {int($::env(TOP_ECO_HALO_UM) * $dbu)}]
-  # Cells in buckets of 10 um, so that each changed cell looks at its own
-  # bucket and the eight around it
-  set bucket [expr {10 * $dbu}]
-  array set cells {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    lappend cells([expr {$x / $bucket}],[expr {$y / $bucket}]) $inst
-  }
-  set near {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    lassign [$inst getLocation] x y
-    for {set i -1} {$i <= 1} {incr i} {
-      for {set j -1} {$j <= 1} {incr j} {
-        set key [expr {$x / $bucket + $i}],[expr {$y / $bucket + $j}]
-        if {![info exists cells($key)]} {
-          continue
-        }
-        foreach other $cells($key) {
-          set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-            continue
-          }
-          lappend near $other
-        }
-      }
-    }
-  }
-  foreach inst [concat $changed $near] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-  }
-} else {
-  utl::error FLW 921 "eco.tcl: TOP_ECO_REROUTE must be all or changed, not $::env(TOP_ECO_REROUTE)"
+set file [open $results/5_5_eco_cells.txt w]
+foreach inst $changed {
+  puts $file [$inst getName]
 }
-set names {}
-foreach net $nets {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  lappend names [$net getName]
-}
-set names [lsort -unique $names]
-set file [open $results/5_5_eco_nets.txt w]
-puts $file [join $names "\n"]
 close $file
-utl::report "eco: [llength $changed] new, resized or moved cells, [llength $slew_nets] nets over the slew limit, [llength $names] nets to route again ($::env(TOP_ECO_REROUTE))"
+utl::report "eco: [llength $changed] new, resized or moved cells, [llength $slew_nets] nets over the slew limit"
 orfs_write_db $results/5_5_eco_placed.odb
 orfs_write_sdc $results/5_5_eco_placed.sdc

@@ -2,10 +2,10 @@
 # eco_route.tcl : routing of the top's ECO
 # ============================================================================
 
-# Reads the ECO's legalized database and the nets that it lists
-# (5_5_eco_nets.txt, written by flow/top/eco.tcl), with any nets that an
-# earlier try of this script stopped on (5_5_eco_extra_nets.txt, added by
-# top.mk from DRT-1231). Those nets lose their wires, a full global route
+# Reads the ECO's legalized database and its changed cells
+# (5_5_eco_cells.txt, written by flow/top/eco.tcl), finds the nets to route
+# again, and adds any nets that an earlier try of this script stopped on
+# (5_5_eco_extra_nets.txt, from DRT-1231). Those nets lose their wires, a full global route
 # routes them (it counts the other nets' wires as used), and the detailed
 # router routes them among the kept wires. Fill and the supply connections
 # follow, and the database is written as 5_route.odb.
@@ -16,12 +16,84 @@ set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 source [file join [file dirname [info script]] grt_pre.tcl]
 
+# Nets to route again: every signal net (TOP_ECO_REROUTE = all), or those
+# of the changed cells and of the cells within TOP_ECO_HALO_UM of one
+set nets {}
+if {$::env(TOP_ECO_REROUTE) eq "all"} {
+  set nets [$block getNets]
+} elseif {$::env(TOP_ECO_REROUTE) eq "changed"} {
+  set changed {}
+  set handle [open $results/5_5_eco_cells.txt]
+  foreach name [split [read $handle] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 935 "eco_route.tcl: changed cell $name not in the database"
+    }
+    lappend changed $inst
+  }
+  close $handle
+  set dbu  [$block getDefUnits]
+  set halo [expr {int($::env(TOP_ECO_HALO_UM) * $dbu)}]
+  # Cells in buckets of 10 um, so that each changed cell looks at its own
+  # bucket and the eight around it
+  set bucket [expr {10 * $dbu}]
+  array set cells {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    lappend cells([expr {$x / $bucket}],[expr {$y / $bucket}]) $inst
+  }
+  set near {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    lassign [$inst getLocation] x y
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key [expr {$x / $bucket + $i}],[expr {$y / $bucket + $j}]
+        if {![info exists cells($key)]} {
+          continue
+        }
+        foreach other $cells($key) {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          lappend near $other
+        }
+      }
+    }
+  }
+  foreach inst [concat $changed $near] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  utl::report "eco_route.tcl: [llength $changed] changed cells, [llength [lsort -unique $near]] cells within $::env(TOP_ECO_HALO_UM) um of them"
+} else {
+  utl::error FLW 921 "eco_route.tcl: TOP_ECO_REROUTE must be all or changed, not $::env(TOP_ECO_REROUTE)"
+}
 set names {}
-foreach file [list $results/5_5_eco_nets.txt $results/5_5_eco_extra_nets.txt] {
-  if {![file exists $file]} {
+foreach net $nets {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set handle [open $file]
+  lappend names [$net getName]
+}
+# Nets that an earlier try stopped on
+if {[file exists $results/5_5_eco_extra_nets.txt]} {
+  set handle [open $results/5_5_eco_extra_nets.txt]
   foreach line [split [read $handle] "\n"] {
     if {[string trim $line] ne ""} {
       lappend names [string trim $line]

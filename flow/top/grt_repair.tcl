@@ -57,7 +57,16 @@ proc repair_round {round} {
     # The clock slew limit is 60 ps at TT. At SS the same pins read about
     # a quarter higher, so pins over 75 ps at SS, and pins over 45 um from
     # their driver, get their leaf wire split.
+    # The copies are made by odb, and repair_design stopped with EST-0104
+    # (inconsistent parasitics) after them, also once they had been
+    # legalized and routed by closing the incremental route and opening it
+    # again. A placement estimate of every net clears that state, and the
+    # global routes' estimate then takes over again.
     split_far_clock_pins 75.0 45.0 grt_clock
+    detailed_placement
+    global_route -end_incremental -resistance_aware
+    estimate_parasitics -placement
+    global_route -start_incremental
     estimate_parasitics -global_routing
     report_state "round $round, clock pins split"
   }
