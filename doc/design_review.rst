@@ -176,3 +176,53 @@ C8    The slew row is at TT while the table is at SS.     minor     The slew tar
 C9    reg_clk has no insertion, skew or route target.     minor     A reg_clk row is added with its route from the  next top rebuild
                                                                     south pins.
 ====  ==================================================  ========  ==============================================  ======================
+
+5. Clock mending review
+=======================
+
+The clock tree section was reviewed again once the steps that mend the tree
+builder's tree were written into it (top_route_8), from the requirements
+and that section alone. The cases are listed in the following table. A fix
+marked open is not in the flow yet. Figures marked as estimates in the
+cases were not read from a run.
+
+====  ==================================================  ========  ==============================================  ======================
+Case  Failing case                                        Severity  Fix                                             Covered by
+====  ==================================================  ========  ==============================================  ======================
+M1    A 210 ps trunk and a 240 ps slice insertion put     serious   Open. Port registers become a group of their    sign-off slack at SS on
+      the boundary registers at 450 ps, 85 ps from the              own at 365 ps or earlier, and the skew limit    the result ports, port
+      365 ps port register ceiling, beyond the 60 ps                is given for each group.                        register skew
+      all-register skew limit; at 450 ps the result
+      ports miss their 500 ps budget by 87.5 ps.
+M2    The mending steps compare arrivals with a mean or   serious   Open. The stage checks absolute arrivals of     next top rebuild's
+      a median only, so nothing sets the tree's                     the port registers, slice pins and boundary     clock arrival table,
+      latency or ties the slice pins to the top's                   registers after the last step.                  sign-off slack
+      registers through the slice insertion.
+M3    A branch 45 ps late and one 35 ps early are both    serious   Open in part. Early branches are not mended,    sign-off port register
+      left alone (80 ps of skew); a late sub-branch                 and the window stays at 50 ps.                  skew
+      can hide in an on-time mean; a feed can
+      overshoot and is not checked again.
+M4    Delaying a slice clock pin to the median moves it   serious   Open. A slice pin is aligned with the top's     sign-off hold at SS and
+      away from the top registers of its own column,                registers on its own boundary, early and late   FF, flat timing, top
+      which costs hold on every top-to-slice bit of                 pins both.                                      hold buffer count
+      that slice.
+M5    A feed or a copy fed from the input of a clock      serious   Done for feeds: the search for a feed stops     sign-off equiv and
+      gate bypasses the gate and clocks its registers               at a clock gate. Copies are made of buffers     gatesim
+      every cycle.                                                  only. The five feeds of top_route_8 were read
+                                                                    from its log, and none is above a gate.
+M6    The lockup rule names taps that the mended tree     serious   Open in part. The chains are put in clock leaf  scan shift simulation,
+      does not have; a chain hop between branches 75 ps             order after the tree (top_grt_9); no lockup     sign-off hold in shift
+      apart misses shift hold at FF by about 24 ps                  latch is placed, and the copies on the global   mode
+      (estimate).                                                   routes come after the restitch.
+M7    Delay buffers matched at SS track the wire          minor     Open. The windows are checked at FF as well.    sign-off hold at FF
+      differences they stand for less closely at FF.
+M8    Clock pin slew is tested at SS against a TT         minor     Open. The test runs at TT against 60 ps less a  sign-off clock slew
+      limit; a pin of mostly wire slew can pass at SS               margin, on every clock pin.                     at TT
+      and miss at TT.
+M9    A copy driving one register arrives earlier than    minor     Open. Far registers of one driver share one     sign-off port register
+      its driver's other registers, and many copies                 copy, and the arrival checks run again after    skew
+      load the parent net.                                          the copies.
+M10   A feed from an earlier net shortens the common      minor     Open. The feed is taken from the latest net     sign-off setup and hold
+      clock path, so common path credit falls (10 ps                that meets the window.                          with common path
+      for 100 ps less shared path).                                                                                 removal
+====  ==================================================  ========  ==============================================  ======================

@@ -119,6 +119,8 @@ export TOP_GATE_CLONE_LIMIT  ?= 0
 # before the slice pins' median, are mended (flow/top/clock_balance.tcl)
 export TOP_LATE_BRANCH_PS    ?= 50
 export TOP_SLICE_CLOCK_PS    ?= 20
+# Scan chains put in clock leaf order after the tree, 0 for off
+export TOP_SCAN_RESTITCH     ?= 0
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 # The ECO's routing scope and the halo of its changed cells (flow/top.mk)
 export TOP_ECO_REROUTE       ?= changed

@@ -131,8 +131,9 @@ proc retap_late_branches {clock threshold cell prefix} {
     set best NULL
     set best_gain 0.0
     set best_error $late
+    # A feed never reaches above a clock gate, whose input is not gated.
     set ancestor [clock_balance_driver [$input getNet]]
-    while {$ancestor ne "NULL"} {
+    while {$ancestor ne "NULL" && ![string match ICG* [[$ancestor getMaster] getName]]} {
       lassign [clock_balance_terms $ancestor] ancestor_input ancestor_output
       set gain [expr {$here - [clock_balance_arrival [clock_balance_pin $ancestor_output]]}]
       if {$gain > 2.0 * $late} {

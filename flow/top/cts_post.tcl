@@ -18,6 +18,13 @@ estimate_parasitics -placement
 # judge them.
 source [file join [file dirname [info script]] clock_balance.tcl]
 retap_late_branches clk $::env(TOP_LATE_BRANCH_PS) BUFx12f_ASAP7_75t_L cts_feed
+
+# With TOP_SCAN_RESTITCH = 1 the chains are put in clock leaf order
+# (flow/top/scan_restitch.tcl)
+if {$::env(TOP_SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  restitch_scan_chains [join [dict values $::env(SCAN_CHAINS)]] $::env(SCAN_SYNC_FIRST)
+}
 estimate_parasitics -placement
 
 # Scan chains run by location across branches of the tree that arrive up
