@@ -185,3 +185,33 @@ A dash means that the stage was not reached.
      - -
      - 91 gates, 346 copies
      - top_cts_7.rst
+   * - top_eco_6
+     - hiz_top
+     - ECO of top_route_6 on its own extraction; repaired (475 cells), routing of the changed nets stopped at 70% of its first pass to free the machine
+     - +5.3 (own extraction, before routing)
+     - not measured
+     - +4.0 FF, +4.1 SS (own extraction, before routing)
+     - -
+     - not routed
+     - 475 new, resized or moved cells
+     - top_eco_6.rst
+   * - top_route_8
+     - hiz_top
+     - top_route_6's placement with late clock branches fed from earlier nets, slice clock pins delayed to the median, far clock pins given driver copies; routed, GDS, full sign-off with --record without ECO (OPEN)
+     - -97.6
+     - -1,311 (65 endpoints)
+     - -17.4 SS, -16.1 TT, -23.7 FF
+     - 0 (global route)
+     - 0 router violations; drc passes
+     - 30,862 cells placed, 45,317 routed
+     - top_route_8.rst
+   * - top_grt_9
+     - hiz_top
+     - tree and global route on top_route_6's placement with the scan chains in clock leaf order; not routed
+     - +14.4 (flow, end of repair on global routes)
+     - not measured
+     - +10.0 FF (flow); 4,607 hold buffers against 11,421
+     - 0 (global route)
+     - not routed
+     - leaf changes along the chains 5,574 to 778
+     - top_grt_9.rst

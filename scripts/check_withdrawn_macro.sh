@@ -61,7 +61,7 @@ while IFS= read -r -d '' file; do
       if ! cells=$(layout_cells "$file" 2>&1); then
         echo "FAIL: cell names of $file cannot be read: $(echo "$cells" | tail -1)"
         unreadable=$((unreadable + 1))
-      elif echo "$cells" | grep -q "$withdrawn"; then
+      elif grep -q "$withdrawn" <<< "$cells"; then
         echo "FAIL: $file holds cell(s) $(echo "$cells" | grep "$withdrawn" | paste -sd ' ')"
         found=$((found + 1))
       fi

@@ -63,8 +63,10 @@ physical_stubs() {
   defined=$(cat "$work/cells.v" tb/scan/scan_cells.v tb/models/fakeram_256x64.v "$@" | sed -n 's/^ *module \+\\\?\([A-Za-z0-9_]\+\).*/\1/p' | sort -u)
   : > "$stubs"
   for master in $(sed -n 's/^ *\([A-Za-z][A-Za-z0-9_]*\) \+\\\?[^ ]\+ \+(.*/\1/p' "$@" | grep -vx module | sort -u); do
-    echo "$defined" | grep -qx "$master" && continue
-    if grep -E "^ *$master +[^ ]+ +\(" "$@" | grep -qvE "\(\);$"; then
+    # Here-strings and full reads, since under pipefail an early grep -q
+    # exit can end the writer with SIGPIPE and fail the test
+    grep -qx "$master" <<< "$defined" && continue
+    if grep -E "^ *$master +[^ ]+ +\(" "$@" | grep -vE "\(\);$" > /dev/null; then
       echo "FAIL no model of $master"
       return 1
     fi
