@@ -101,26 +101,36 @@ top-route:
 # Clock slew, slew, setup and hold repair on the routed top, from its own
 # extraction. TOP_ECO_REROUTE = all routes every signal net again (about
 # 2 h); changed routes only the changed cells' nets and their neighbours'
-# (flow/top/eco.tcl), and the routing step is tried again, up to five times,
-# with the net of each pin that the router stops on (DRT-1231). The stage
+# (flow/top/eco.tcl), and the routing step is tried again, up to
+# TOP_ECO_TRIES times, with the net of each pin that the router stops on
+# (DRT-1231). The stage
 # rewrites 5_route.odb from the filled database, so it can run again.
 TOP_ECO_REROUTE ?= changed
 TOP_ECO_HALO_UM ?= 0.5
+TOP_ECO_TRIES   ?= 8
+.PHONY: top-eco-route
 top-eco:
 	rm -f $(TOP_RESULTS)/5_3_fillcell.spef $(TOP_RESULTS)/5_5_eco_placed.odb \
-	      $(TOP_RESULTS)/5_5_eco_cells.txt $(TOP_RESULTS)/5_5_eco_extra_nets.txt
+	      $(TOP_RESULTS)/5_5_eco_cells.txt $(TOP_RESULTS)/5_5_eco_extra_pins.txt
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
 	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
-	  for try in 1 2 3 4 5; do \
-	    $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
-	      run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
-	    grep -q "is added for the next try" $(TOP_LOGS)/5_5_eco_route_$$try.log || exit 1; \
-	  done; \
-	  echo "top-eco: routing stopped on a pin without access point five times"; exit 1; \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route; \
 	fi
+
+# The ECO's routing, tried again with the net of each pin that the router
+# stops on (DRT-1231), read from the try's log
+top-eco-route:
+	test -f $(TOP_RESULTS)/5_5_eco_placed.odb
+	for try in $$(seq 1 $(TOP_ECO_TRIES)); do \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_5_eco_route_$$try.log | head -1); \
+	  test -n "$$pin" || exit 1; \
+	  echo "$$pin" >> $(TOP_RESULTS)/5_5_eco_extra_pins.txt; \
+	done; \
+	echo "top-eco-route: routing stopped on a pin without access point $(TOP_ECO_TRIES) times"; exit 1
 
 top-final:
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) do-finish

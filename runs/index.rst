@@ -215,3 +215,13 @@ A dash means that the stage was not reached.
      - not routed
      - leaf changes along the chains 5,574 to 778
      - top_grt_9.rst
+   * - top_eco_8
+     - hiz_top
+     - ECO of top_route_8 on its own extraction; repaired (922 cells); routing of the changed nets stopped once on DRT-1231, second try past its first pass (27,086 violations) and still running at this record
+     - +5.1 (own extraction, before routing)
+     - not measured
+     - +4.0 FF, +4.4 SS (own extraction, before routing)
+     - -
+     - not routed
+     - 922 new, resized or moved cells
+     - top_eco_8.rst

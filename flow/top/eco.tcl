@@ -84,7 +84,7 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 report_state "hold repaired"
 
 set slew_nets [slew_violator_nets]
-utl::report "eco: [llength $slew_nets] nets still miss the slew limit: $slew_nets"
+utl::report "eco: [llength $slew_nets] nets still miss the slew limit: [join $slew_nets " "]"
 
 # ----------------------------------------------------------------------------
 # Legalization of the new and resized cells

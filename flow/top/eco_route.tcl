@@ -4,8 +4,8 @@
 
 # Reads the ECO's legalized database and its changed cells
 # (5_5_eco_cells.txt, written by flow/top/eco.tcl), finds the nets to route
-# again, and adds any nets that an earlier try of this script stopped on
-# (5_5_eco_extra_nets.txt, from DRT-1231). Those nets lose their wires, a full global route
+# again, and adds the nets of the pins that earlier tries of this script
+# stopped on (5_5_eco_extra_pins.txt, from DRT-1231). Those nets lose their wires, a full global route
 # routes them (it counts the other nets' wires as used), and the detailed
 # router routes them among the kept wires. Fill and the supply connections
 # follow, and the database is written as 5_route.odb.
@@ -91,13 +91,22 @@ foreach net $nets {
   }
   lappend names [$net getName]
 }
-# Nets that an earlier try stopped on
-if {[file exists $results/5_5_eco_extra_nets.txt]} {
-  set handle [open $results/5_5_eco_extra_nets.txt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] ne ""} {
-      lappend names [string trim $line]
+# Nets of the pins that earlier tries stopped on
+if {[file exists $results/5_5_eco_extra_pins.txt]} {
+  set handle [open $results/5_5_eco_extra_pins.txt]
+  foreach pin [split [read $handle] "\n"] {
+    set pin [string trim $pin]
+    if {$pin eq ""} {
+      continue
     }
+    set slash [string last "/" $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 934 "eco_route.tcl: instance of pin $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    utl::report "eco_route.tcl: net [$net getName] of $pin is routed again"
+    lappend names [$net getName]
   }
   close $handle
 }
@@ -120,25 +129,16 @@ utl::report "eco_route.tcl: [llength [lsort -unique $names]] nets listed, $remov
 global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
 
 source [file join [file dirname [info script]] drt_pre.tcl]
-# A pin without access point (DRT-1231) stops the router. Its net is added
-# to the extra list and the script exits with status 3, so that top.mk runs
-# it again with that net unrouted too.
+# A pin without access point (DRT-1231) stops the router, and the error
+# carries only its code: top.mk reads the pin from the log, adds it to
+# 5_5_eco_extra_pins.txt and runs this script again, with that pin's net
+# unrouted too.
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]
-      && ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    utl::error FLW 933 "eco_route.tcl: detailed routing stopped: $message"
+  if {[string match "*DRT-1231*" $message]} {
+    utl::report "eco_route.tcl: a pin had no access point, to be added for the next try"
+    exit 3
   }
-  set slash [string last "/" $pin]
-  set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 934 "eco_route.tcl: instance of pin $pin not found"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  set handle [open $results/5_5_eco_extra_nets.txt a]
-  puts $handle [$net getName]
-  close $handle
-  utl::report "eco_route.tcl: pin $pin had no access point; net [$net getName] is added for the next try"
-  exit 3
+  utl::error FLW 933 "eco_route.tcl: detailed routing stopped: $message"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

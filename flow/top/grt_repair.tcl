@@ -113,7 +113,7 @@ repair_round 1
 repair_round 2
 
 set slew_nets [slew_violator_nets]
-utl::report "grt_repair.tcl: [llength $slew_nets] nets over the slew limit: $slew_nets"
+utl::report "grt_repair.tcl: [llength $slew_nets] nets over the slew limit: [join $slew_nets " "]"
 
 orfs_write_db $results/5_1_grt.odb
 orfs_write_sdc $results/5_1_grt.sdc

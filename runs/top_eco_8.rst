@@ -1,0 +1,73 @@
+=====================================================================
+top_eco_8: ECO of top_route_8 on its own extraction, routing changed
+=====================================================================
+
+1. Run
+======
+
+``make top-eco`` on the routed and filled top of top_route_8 (12 threads),
+at commit d58036a: the stage's own extraction, its repair
+(``flow/top/eco.tcl``) and its routing of the changed cells' nets and of
+the nets of the cells within 0.5 um of them (``flow/top/eco_route.tcl``).
+
+2. Repair
+=========
+
+The stage's timing on its own extraction read top_route_8 exactly as
+sign-off did (setup -97.6 ps at SS, hold -17.4 ps at SS and -23.7 ps at FF,
+36 slew misses):
+
+==============================  =========  =========  =========  ======
+Step                            Setup SS   Hold FF    Hold SS    Slew
+==============================  =========  =========  =========  ======
+Routed (top_route_8)            -97.58     -23.68     -17.40     36
+Slew repaired (30 buffers)      -97.58     -23.68     -17.40     4
+Setup repaired (77 endpoints)   +5.12      -23.68     -17.40     4
+Hold repaired (465 endpoints,   +5.12      +4.00      +4.43      4
+802 buffers)
+==============================  =========  =========  =========  ======
+
+Slack in ps, slew as pins over the limit. 922 cells were new, resized or
+moved. The four slew misses left lie on nets that repair_design could not
+mend. Port register skew (93.4 ps at SS) is not repaired by this stage.
+
+3. Routing
+==========
+
+The routing step listed 6,649 nets (922 changed cells, 4,856 cells within
+0.5 um of them) and removed 5,817 wires. Its first try stopped 10% into the
+router's first pass with::
+
+  [ERROR DRT-1231] Pin u_res_merge.g_port\[1\].g_slice\[5\].u_fifo.g_entry\[2\].data_q\[33\]$_DFF_P_/SE does not have access point
+
+on a scan enable pin whose net had kept its wire. The step meant to add
+that pin's net and try again, but the error reaches Tcl as its code alone,
+so the script could not read the pin and stopped. The stage now reads the
+pin from the try's log in ``make top-eco-route`` and tries again up to
+TOP_ECO_TRIES (8) times. The second try, with that net unrouted too, went
+through the router's first pass without a stop:
+
+=====================  ==============  ==============
+Figure                 top_route_8     top_eco_8
+                       (full route)    (second try)
+=====================  ==============  ==============
+Nets without wires     all             6,650
+First pass             27,507          27,086
+                       violations      violations
+First pass, elapsed    24 min 4 s      19 min 27 s
+Peak memory            23.2 GB         23.2 GB
+=====================  ==============  ==============
+
+The first pass left as many violations as a full route's first pass: the
+6,650 open nets lie in the spine's centre among the nets they must cross,
+so the router tears up about as much as it routes from scratch.
+
+4. Outcome
+==========
+
+The second try was in its second pass when this record was written, and
+the run was left going; no figure of it has reached sign-off. The repair
+(922 cells for +5.1 ps setup and +4.0 ps hold on sign-off's own
+parasitics) can mend setup, hold and most slew misses of a routed top, but
+an ECO of this size costs the top about a full detailed route, and it
+cannot mend port register skew.

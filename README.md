@@ -96,17 +96,19 @@ through the SRAM model rest on its typical-only view and are estimates.
   mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
   estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
   not been globally routed.
-- No ECO of the routed top has routed yet. The fifth (top_eco_5, on
-  top_route_3) stopped in its third detailed pass with DRT-1231 on a scan
-  input whose net had kept its wire. The ECO stage now routes only the
-  changed cells' nets and those of the cells within 0.5 um of them, and
-  adds the net of any pin that the router stops on for another try
-  (`make top-eco`, TOP_ECO_REROUTE). Its first run (top_eco_6, on
-  top_route_6) repaired to +5.3 ps setup and +4.0 ps hold with 475 cells on
-  its own extraction, which read top_route_6 exactly as sign-off did; its
-  detailed route was stopped at 70% of the first pass (25 minutes, 19,276
-  violations) to leave the machine to top_route_8. It cannot mend port
-  register skew.
+- No ECO of the routed top has routed yet. The ECO stage now routes only
+  the changed cells' nets and those of the cells within 0.5 um of them, and
+  tries again with the net of each pin that the router stops on (DRT-1231,
+  read from the try's log; `make top-eco`, `top-eco-route`). On its own
+  extraction, which read each top exactly as sign-off did, it repaired
+  top_route_6 to +5.3 ps setup and +4.0 ps hold with 475 cells (top_eco_6,
+  routing stopped to free the machine) and top_route_8 to +5.1 ps setup,
+  +4.0 ps hold and 4 slew misses with 922 cells (top_eco_8). top_eco_8's
+  first routing try stopped on a scan enable pin, and its second left
+  27,086 violations after the router's first pass, as many as a full
+  route's 27,507: an ECO of that size costs about a full detailed route.
+  That second try was still routing at this commit, and no ECO figure has
+  reached sign-off. The stage cannot mend port register skew.
 - Flat timing misses on top_route_8 (func SS setup -109.2 ps, hold
   -22.0 ps; FF hold -23.6 ps; the same hold in shift mode). Its worst setup
   path is the top's own (-97.6 ps in the top's sign-off with the slice
@@ -225,7 +227,7 @@ input.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes, and `top-eco` with `top-eco-route`, the ECO's routing) |
 | `make top-picture` | a picture of the latest routed top |
 | `make signoff` | every level from the sources to GDS, then the sign-off command at both levels and `scripts/run_own_checks.sh` (hours) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
