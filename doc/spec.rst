@@ -582,11 +582,11 @@ Slice clock gate latency               at least 60% of its leaves   127 ps again
 Registers behind one slice clock gate  at most 32                   one gate for each enable
 Slice hold buffers                     under 1,500                  about 6,000 (slice_route_2)
 Top trunk to each slice clk pin        210 ps, spread 25 ps         330 ps (top_route_1)
-Top port register arrival              at most 365 ps               682 ps (top_route_2)
-Top skew, port registers of clk        at most 40 ps                48 ps (top_route_2)
+Top port register arrival              at most 365 ps               731 ps, mean of clk (top_route_8)
+Top skew, port registers of clk        at most 40 ps                93.4 ps at SS (top_route_8)
 Top skew, all registers                at most 60 ps                149 ps (top_route_2)
-Top hold buffers                       under 1,000                  3,665 to 8,440 (top_route_1, 2)
-Clock slew at register pins, TT        at most 60 ps                180.7 ps on 3 pins (top_route_2)
+Top hold buffers                       under 1,000                  11,421 to global route (top_route_8), 4,607 in leaf order (top_grt_9)
+Clock slew at register pins, TT        at most 60 ps                no pin over (top_route_8)
 =====================================  ===========================  ===============================
 
 The top's trunk is built by script ahead of the tree builder. A BUFx12f
