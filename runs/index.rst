@@ -217,11 +217,11 @@ A dash means that the stage was not reached.
      - top_grt_9.rst
    * - top_eco_8
      - hiz_top
-     - ECO of top_route_8 on its own extraction; repaired (922 cells); routing of the changed nets stopped once on DRT-1231, second try past its first pass (27,086 violations) and still running at this record
+     - ECO of top_route_8 on its own extraction; repaired (922 cells); routing of the changed nets stopped once on DRT-1231, second try routed clean; no finish or sign-off
      - +5.1 (own extraction, before routing)
      - not measured
      - +4.0 FF, +4.4 SS (own extraction, before routing)
      - -
-     - not routed
+     - 0 router violations
      - 922 new, resized or moved cells
      - top_eco_8.rst

@@ -60,14 +60,35 @@ Peak memory            23.2 GB         23.2 GB
 
 The first pass left as many violations as a full route's first pass: the
 6,650 open nets lie in the spine's centre among the nets they must cross,
-so the router tears up about as much as it routes from scratch.
+so the router tears up about as much as it routes from scratch. The later
+passes converged faster than a full route's, and the try ended clean:
+
+=====  ==============  ==============
+Pass   top_route_8     top_eco_8
+=====  ==============  ==============
+0      27,507          27,086
+1      5,081           1,636
+2      3,622           1,125
+3      225             46
+4      39              5
+5      20              2
+6      8               2
+7      6               0
+8      6               -
+9      0               -
+=====  ==============  ==============
+
+Detailed routing took about 61 minutes of the try (top_route_8's full
+route 1 h 37 min), and the try wrote the filled database as
+``5_route.odb``.
 
 4. Outcome
 ==========
 
-The second try was in its second pass when this record was written, and
-the run was left going; no figure of it has reached sign-off. The repair
-(922 cells for +5.1 ps setup and +4.0 ps hold on sign-off's own
-parasitics) can mend setup, hold and most slew misses of a routed top, but
-an ECO of this size costs the top about a full detailed route, and it
-cannot mend port register skew.
+The ECO's database is routed clean, but ``make top-final`` and sign-off
+have not run on it, so no figure of it has reached sign-off and the top's
+figures stay those of top_route_8. The repair (922 cells for +5.1 ps setup
+and +4.0 ps hold on sign-off's own parasitics) can mend setup, hold and
+most slew misses of a routed top, at about two thirds of a full detailed
+route's time here. It cannot mend port register skew, so sign-off's clocks
+check would stay open.

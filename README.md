@@ -96,7 +96,7 @@ through the SRAM model rest on its typical-only view and are estimates.
   mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
   estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
   not been globally routed.
-- No ECO of the routed top has routed yet. The ECO stage now routes only
+- No ECO of the routed top has been signed off. The ECO stage now routes only
   the changed cells' nets and those of the cells within 0.5 um of them, and
   tries again with the net of each pin that the router stops on (DRT-1231,
   read from the try's log; `make top-eco`, `top-eco-route`). On its own
@@ -104,11 +104,12 @@ through the SRAM model rest on its typical-only view and are estimates.
   top_route_6 to +5.3 ps setup and +4.0 ps hold with 475 cells (top_eco_6,
   routing stopped to free the machine) and top_route_8 to +5.1 ps setup,
   +4.0 ps hold and 4 slew misses with 922 cells (top_eco_8). top_eco_8's
-  first routing try stopped on a scan enable pin, and its second left
-  27,086 violations after the router's first pass, as many as a full
-  route's 27,507: an ECO of that size costs about a full detailed route.
-  That second try was still routing at this commit, and no ECO figure has
-  reached sign-off. The stage cannot mend port register skew.
+  first routing try stopped on a scan enable pin; its second routed the
+  6,650 open nets clean in about an hour of detailed routing (27,086
+  violations after the first pass, as many as a full route's, then faster
+  convergence). `make top-final` and sign-off have not run on that
+  database, so no ECO figure has reached sign-off. The stage cannot mend
+  port register skew.
 - Flat timing misses on top_route_8 (func SS setup -109.2 ps, hold
   -22.0 ps; FF hold -23.6 ps; the same hold in shift mode). Its worst setup
   path is the top's own (-97.6 ps in the top's sign-off with the slice
