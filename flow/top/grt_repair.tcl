@@ -69,6 +69,7 @@ proc repair_round {round} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     report_state "round $round, clock pins split"
+    report_far_clock_copies clk
   }
 
   # Margins against sign-off's extraction. On top_route_5, nets of 30 to
@@ -111,6 +112,7 @@ proc repair_round {round} {
 }
 repair_round 1
 repair_round 2
+report_far_clock_copies clk
 
 set slew_nets [slew_violator_nets]
 utl::report "grt_repair.tcl: [llength $slew_nets] nets over the slew limit: [join $slew_nets " "]"
