@@ -119,12 +119,17 @@ export TOP_GATE_CLONE_LIMIT  ?= 0
 # before the slice pins' median, are mended (flow/top/clock_balance.tcl)
 export TOP_LATE_BRANCH_PS    ?= 50
 export TOP_SLICE_CLOCK_PS    ?= 20
-# Scan chains put in clock leaf order after the tree, 0 for off
-export TOP_SCAN_RESTITCH     ?= 0
+# Scan chains put in clock leaf order after the tree, 0 for off (on since
+# top_route_10)
+export TOP_SCAN_RESTITCH     ?= 1
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 # The ECO's routing scope and the halo of its changed cells (flow/top.mk)
 export TOP_ECO_REROUTE       ?= changed
 export TOP_ECO_HALO_UM       ?= 0.5
+# Port registers more than this many ps from their mean arrival move to a
+# nearer leaf net, in the global route's repair and again in the ECO
+# (flow/top/grt_repair.tcl, flow/top/eco_swap.tcl; sign-off's limit 50 ps)
+export TOP_PORT_SKEW_PS      ?= 40
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5

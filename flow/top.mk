@@ -98,20 +98,35 @@ top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Clock slew, slew, setup and hold repair on the routed top, from its own
-# extraction. TOP_ECO_REROUTE = all routes every signal net again (about
-# 2 h); changed routes only the changed cells' nets and their neighbours'
-# (flow/top/eco.tcl), and the routing step is tried again, up to
-# TOP_ECO_TRIES times, with the net of each pin that the router stops on
-# (DRT-1231). The stage
-# rewrites 5_route.odb from the filled database, so it can run again.
+# The ECO on the routed top, from its own extraction (flow/top/extract.tcl):
+# threshold swaps for setup, hold and slew and port register moves, with no
+# new, resized or moved cell (flow/top/eco_swap.tcl). With no moved
+# register it writes 5_route.odb itself; otherwise the clock nets that the
+# registers left and joined are routed again by top-eco-route. The placing
+# ECO of top_eco_8 (flow/top/eco.tcl), whose rerouted nets came back slow,
+# stays as top-eco-place. TOP_ECO_REROUTE = all routes every signal net
+# again (about 2 h); changed routes only the changed cells' nets and their
+# neighbours', and the routing step is tried again, up to TOP_ECO_TRIES
+# times, with the net of each pin that the router stops on (DRT-1231). The
+# stages rewrite 5_route.odb from the filled database, so they can run
+# again.
 TOP_ECO_REROUTE ?= changed
 TOP_ECO_HALO_UM ?= 0.5
 TOP_ECO_TRIES   ?= 8
-.PHONY: top-eco-route
+TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.odb \
+                     5_5_eco_placed.sdc 5_5_eco_cells.txt 5_5_eco_extra_pins.txt 5_5_eco_nets.txt)
+.PHONY: top-eco-route top-eco-place
 top-eco:
-	rm -f $(TOP_RESULTS)/5_3_fillcell.spef $(TOP_RESULTS)/5_5_eco_placed.odb \
-	      $(TOP_RESULTS)/5_5_eco_cells.txt $(TOP_RESULTS)/5_5_eco_extra_pins.txt
+	rm -f $(TOP_ECO_FILES)
+	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	test -f $(TOP_RESULTS)/5_3_fillcell.spef
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
+	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route; \
+	fi
+
+top-eco-place:
+	rm -f $(TOP_ECO_FILES)
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
 	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco

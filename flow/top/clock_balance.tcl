@@ -217,3 +217,152 @@ proc delay_early_slice_clocks {tolerance cell prefix parasitics} {
   }
   return $buffers
 }
+
+# Clock pins of the registers on the clock's port paths: those that an
+# input port reaches and those that reach an output port. Sign-off holds
+# each of them within a share of the period of their mean arrival (5% at
+# ASAP7, 50 ps at 1 GHz).
+proc port_register_pins {clock} {
+  set names [dict create]
+  set points [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                     [all_fanin -to [all_outputs] -startpoints_only -flat]]
+  foreach point $points {
+    if {[catch {sta::sta_to_db_pin $point} iterm] || $iterm eq "NULL"} {
+      continue
+    }
+    dict set names [[$iterm getInst] getName] 1
+  }
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [clock_balance_pin $iterm]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# 1 when a clock net hangs below a clock gate
+proc clock_balance_gated {net} {
+  set inst [clock_balance_driver $net]
+  while {$inst ne "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set inst [clock_balance_driver [[lindex [clock_balance_terms $inst] 0] getNet]]
+  }
+  return 0
+}
+
+# Port registers whose clock arrives more than the target (ps) from the
+# mean of the clock's port registers are moved to a nearby leaf net of the
+# same clock, below no clock gate, whose registers arrive nearest that
+# mean, if it lies within the radius (um) of the register and takes out at
+# least 10 ps. A register below a clock gate stays where it is. In
+# top_route_8's sign-off, the port registers of clk spread 93.4 ps from
+# their mean at SS, 47 of 2,348 beyond 50 ps, among them the distributor's
+# skid register at the die's west end on a copy of its leaf buffer; the
+# repair on the routed top does not move clock arrivals. Arrivals are read
+# once, before any move, at the slow corner. The moved registers and the
+# clock nets that they leave and join are returned as two lists of names.
+proc mend_port_skew {clock target radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set ports [port_register_pins $clock]
+  if {[llength $ports] == 0} {
+    utl::error FLW 912 "clock_balance.tcl: no port registers of clock $clock"
+  }
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set spread [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a - $mean)}}]]
+  utl::report [format "clock_balance.tcl: %d port registers of %s, mean arrival %.1f ps, spread %.1f ps" \
+                 [llength $ports] $clock $mean $spread]
+
+  # Leaf nets of the clock below no gate: mean arrival and register places
+  array set leaf_sum {}
+  array set leaf_count {}
+  array set leaf_places {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {![info exists leaf_sum($name)]} {
+      set driver [clock_balance_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+          || [clock_balance_gated $net]} {
+        continue
+      }
+      set leaf_sum($name) 0.0
+      set leaf_count($name) 0
+      set leaf_places($name) {}
+    }
+    set leaf_sum($name) [expr {$leaf_sum($name) + [clock_balance_arrival $pin]}]
+    incr leaf_count($name)
+    lappend leaf_places($name) [[$iterm getInst] getLocation]
+  }
+
+  set moved {}
+  set nets {}
+  set kept 0
+  foreach pin $ports arrival $arrivals {
+    set error [expr {$arrival - $mean}]
+    if {abs($error) <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set old_net [$iterm getNet]
+    if {[clock_balance_gated $old_net]} {
+      utl::report [format "clock_balance.tcl: %s at %+.1f ps stays, below a clock gate" [get_full_name $pin] $error]
+      incr kept
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error [expr {abs($error) - 10.0}]
+    foreach name [array names leaf_sum] {
+      set leaf_error [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
+      if {abs($leaf_error) >= $best_error || $name eq [$old_net getName]} {
+        continue
+      }
+      foreach place $leaf_places($name) {
+        lassign $place px py
+        if {abs($px - $x) + abs($py - $y) <= $radius * $dbu} {
+          set best $name
+          set best_error [expr {abs($leaf_error)}]
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::report [format "clock_balance.tcl: %s at %+.1f ps stays, no leaf net within %.0f um is nearer the mean" \
+                     [get_full_name $pin] $error $radius]
+      incr kept
+      continue
+    }
+    set new_net [$block findNet $best]
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend moved [$inst getName]
+    lappend nets [$old_net getName] $best
+    utl::report [format "clock_balance.tcl: %s at %+.1f ps moved from %s to %s, whose registers arrive at %+.1f ps" \
+                   [get_full_name $pin] $error [$old_net getName] $best \
+                   [expr {$leaf_sum($best) / $leaf_count($best) - $mean}]]
+  }
+  utl::report "clock_balance.tcl: [llength $moved] port registers moved, $kept kept"
+  return [list $moved [lsort -unique $nets]]
+}

@@ -18,6 +18,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 report_state "routed"
 
@@ -34,7 +35,15 @@ proc far_clock_pins {threshold} {
   return $count
 }
 set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
-set clean [expr {[sta::worst_slack -corner slow -max] >= 0.0
+# Port registers of clk more than TOP_PORT_SKEW_PS from their mean are
+# moved to a nearer leaf net (flow/top/clock_balance.tcl)
+proc port_skew_spread {clock} {
+  set arrivals [lmap pin [port_register_pins $clock] {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a - $mean)}}]]
+}
+set clean [expr {[port_skew_spread clk] <= $::env(TOP_PORT_SKEW_PS)
+                 && [sta::worst_slack -corner slow -max] >= 0.0
                  && [sta::worst_slack -corner fast -min] >= 0.0
                  && [sta::worst_slack -corner slow -min] >= 0.0
                  && [sta::max_slew_violation_count] == 0
@@ -58,6 +67,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+# Sign-off's limit is 50 ps; the target leaves 10 ps for the new loads and
+# the wires to the moved registers. The radius keeps each new wire short.
+lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 40.0] moved_registers rewired_nets
+set file [open $results/5_5_eco_nets.txt w]
+foreach name $rewired_nets {
+  puts $file $name
+}
+close $file
+report_state "port registers moved"
 
 # ----------------------------------------------------------------------------
 # Clock pins far from their leaf buffer

@@ -110,6 +110,16 @@ if {[file exists $results/5_5_eco_extra_pins.txt]} {
   }
   close $handle
 }
+# Clock nets that port registers left or joined (flow/top/eco.tcl)
+if {[file exists $results/5_5_eco_nets.txt]} {
+  set handle [open $results/5_5_eco_nets.txt]
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} {
+      lappend names $name
+    }
+  }
+  close $handle
+}
 if {[llength $names] == 0} {
   utl::error FLW 931 "eco_route.tcl: no nets to route"
 }

@@ -70,6 +70,19 @@ proc repair_round {round} {
     estimate_parasitics -global_routing
     report_state "round $round, clock pins split"
     report_far_clock_copies clk
+
+    # Port registers of clk more than TOP_PORT_SKEW_PS from their mean
+    # arrival join a nearby leaf net whose registers arrive nearer it
+    # (flow/top/clock_balance.tcl). In top_eco_8's sign-off they spread
+    # 94.1 ps at SS against the limit of 50 ps. Moving them here lets the
+    # one detailed route lay their new clock wires. The moves are made by
+    # odb, so the routes and estimates are renewed as after the copies.
+    lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 40.0] moved_registers rewired_nets
+    global_route -end_incremental -resistance_aware
+    estimate_parasitics -placement
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    report_state "round $round, [llength $moved_registers] port registers moved"
   }
 
   # Margins against sign-off's extraction. On top_route_5, nets of 30 to
