@@ -217,11 +217,11 @@ A dash means that the stage was not reached.
      - top_grt_9.rst
    * - top_eco_8
      - hiz_top
-     - ECO of top_route_8 on its own extraction; repaired (922 cells); routing of the changed nets stopped once on DRT-1231, second try routed clean; no finish or sign-off
-     - +5.1 (own extraction, before routing)
-     - not measured
-     - +4.0 FF, +4.4 SS (own extraction, before routing)
+     - ECO of top_route_8 on its own extraction; repaired (922 cells); routing of the changed nets stopped once on DRT-1231, second try routed clean; GDS, full sign-off with --record (OPEN)
+     - -142.4 (sign-off; +5.1 in the ECO's estimate before routing)
+     - not read (139 endpoints)
+     - -3.7 TT, -9.6 FF (sign-off)
      - -
-     - 0 router violations
+     - 0 router violations; 76 slew misses
      - 922 new, resized or moved cells
      - top_eco_8.rst

@@ -85,10 +85,37 @@ route 1 h 37 min), and the try wrote the filled database as
 4. Outcome
 ==========
 
-The ECO's database is routed clean, but ``make top-final`` and sign-off
-have not run on it, so no figure of it has reached sign-off and the top's
-figures stay those of top_route_8. The repair (922 cells for +5.1 ps setup
-and +4.0 ps hold on sign-off's own parasitics) can mend setup, hold and
-most slew misses of a routed top, at about two thirds of a full detailed
-route's time here. It cannot mend port register skew, so sign-off's clocks
-check would stay open.
+``make top-final`` then wrote the GDS of the ECO's database, and
+``signoff run signoff/hiz_top.toml --record`` ran on it (rows of
+``runs/signoff.csv`` for hiz_top). Sign-off did not see what the ECO's own
+estimate had promised:
+
+=====================================  =====================  =====================
+Figure (sign-off)                      top_route_8            top_eco_8
+=====================================  =====================  =====================
+Setup, SS                              -97.6 ps               -142.4 ps (139 endpoints)
+Hold, TT                               -16.1 ps               -3.7 ps (1 endpoint)
+Hold, FF                               -23.7 ps (403)         -9.6 ps (15 endpoints)
+Pins over the slew limit, SS           36                     76 (place27523/A 0.590 ns)
+Port register skew, SS / TT / FF       93.4 ps                94.1 / 91.8 / 90.3 ps
+Power                                  419.7 mW               419.8 mW
+=====================================  =====================  =====================
+
+The worst setup path runs from ``u_dist`` at ``req0_data[134]`` into
+``u_slice3``, through ``place24832``, which the ECO had resized. Its input
+and output nets were routed again by the ECO's routing step and came back
+with 92 and 129 ps of wire delay on 32 and 43 fF, with slews of 281 and
+393 ps: the rerouted nets detour around the wires that stayed, in the
+spine's centre where the router has least room. The ECO's estimate of
++5.1 ps had been made on the old wires of those nets (their new routes
+did not exist yet), so it cannot see this. Hold improved at every corner,
+since hold buffers sit on short local nets. Port register skew did not
+move, as expected: the stage cannot mend it.
+
+Cause and consequence: a placing ECO on the routed top degrades the nets
+it routes again, and the worse the congestion around them, the more. The
+next ECO (``flow/top/eco_swap.tcl``, ``make top-eco`` from top_route_10 on)
+changes no cell's place or size: threshold swaps leave every wire in
+place, so its own extraction stays the one that sign-off reads. Port
+register skew moved to the repair on the global routes
+(``flow/top/grt_repair.tcl``), before detailed routing lays the wires.
