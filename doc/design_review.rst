@@ -219,9 +219,13 @@ M7    Delay buffers matched at SS track the wire          minor     Open. The wi
 M8    Clock pin slew is tested at SS against a TT         minor     Open. The test runs at TT against 60 ps less a  sign-off clock slew
       limit; a pin of mostly wire slew can pass at SS               margin, on every clock pin.                     at TT
       and miss at TT.
-M9    A copy driving one register arrives earlier than    minor     Open. Far registers of one driver share one     sign-off port register
-      its driver's other registers, and many copies                 copy, and the arrival checks run again after    skew
-      load the parent net.                                          the copies.
+M9    A copy driving one register arrives earlier than    minor     Done in part. Far registers of one buffer       sign-off port register
+      its driver's other registers, and many copies                 share one copy placed beside that buffer        skew, the copies'
+      load the parent net.                                          (top_route_10); the copies' arrivals are        arrivals in the global
+                                                                    logged, and port registers far from their       route repair's log
+                                                                    mean move to a nearer leaf net after the
+                                                                    copies. A gated tree's copies are not
+                                                                    checked again.
 M10   A feed from an earlier net shortens the common      minor     Open. The feed is taken from the latest net     sign-off setup and hold
       clock path, so common path credit falls (10 ps                that meets the window.                          with common path
       for 100 ps less shared path).                                                                                 removal

@@ -520,117 +520,245 @@ the following steps:
 10. Where requests meet
 =======================
 
-The outcome wherever two requests can meet on one tile, entry, bank, port or
-register is given in the following table. Where the order is free, the block
-may take either order, and each order gives safe verdicts.
+The outcome wherever two requests can meet on one tile, entry, bank, queue,
+port or register is given in the tables of this section. Where the order is
+free, the block may take either order, and each order gives safe verdicts. The
+column Decided by names the module of the RTL and the register or condition in
+it that settles each case.
 
-A register write takes effect in one clk cycle, which comes after csr_req
-rises and before csr_ack rises. Traffic before the rise of csr_req meets the
-old value and traffic after the rise of csr_ack the new one, and either
-outcome is allowed in between. This interval is called the window of the
-write below. A request counts at its transfer and a return at its arrival at
-the return port.
+A register access is performed at one clk edge, called its access edge below,
+which comes after csr_req rises and before csr_ack rises. Traffic before the
+rise of csr_req meets the old value and traffic after the rise of csr_ack the
+new one, and either outcome is allowed in between. This interval is called the
+window of the access. A request counts at its transfer and a return at the clk
+edge that samples its rbeN_valid.
 
-======================================  ==========================================================
-Requests that meet                      Outcome
-======================================  ==========================================================
-Two lookups to one tile on one port     Processed in request order. The later lookup is compared
-                                        against the entry after the earlier one's widening, and
-                                        the results leave in request order.
-Two lookups to one tile on two ports    The order between the ports is free, also when both are
-                                        sent in one cycle. The lookup processed second sees the
-                                        other's widening. The backend keeps rule 3 of section 8.
-Lookups to different tiles              The order is free, on one port or on two.
-A lookup and a return to one entry      The order in which they reach the merge unit is free,
-                                        whether they arrive in one cycle or one of them is still
-                                        queued. The return is applied in update-queue order
-                                        against the generation current at that moment, so it is
-                                        stale if the lookup's widening landed first, and the
-                                        lookup sees the tightened entry if the return landed
-                                        first.
-Two returns to one entry                Applied in arrival order, each against the current
-                                        generation. Both can tighten, because tightening keeps
-                                        the generation, and the later one's values stand. The
-                                        order of returns that arrive in one cycle on different
-                                        ports is free.
-A return of another generation          Dropped and counted in CNT_RET_STALE (section 7.2),
+10.1 Tiles and entries
+----------------------
+
+Lookups and returns to one tile meet in the slice that holds the tile. The
+slice issues at most one of them in each cycle and merges them in issue order,
+one merge per cycle, so each is merged against the entry that all earlier
+merges left. The outcomes are given in the following table.
+
+======================================  ========================================================  ==========================
+Requests that meet                      Outcome                                                   Decided by
+======================================  ========================================================  ==========================
+Two lookups to one tile on one port     Processed in request order. The later lookup is compared  hiz_skid_buffer,
+                                        against the entry after the earlier one's widening, and   hiz_input_queue and
+                                        the results leave in request order.                       hiz_result_fifo, each
+                                                                                                  first in, first out
+Two lookups to one tile on two ports    The order between the ports is free, also when both are   hiz_issue preferred_port
+                                        transferred at one edge. The lookup processed second
+                                        sees the other's widening, and each result carries the
+                                        generation after its own lookup. When both reach the
+                                        slice in one cycle, the slice first issues the bus other
+                                        than that of its previous lookup. The backend keeps rule
+                                        3 of section 8.
+A lookup behind a merge to its tile     The compare sees every merge to the tile that was issued  hiz_issue forward and
+                                        before the lookup. A merge in the cycle in which the      lookup_behind_return,
+                                        lookup loads its summary register is forwarded into that  hiz_compare summary
+                                        register, and an earlier one is read from the in-flight
+                                        table. A lookup is not issued in the cycle right after a
+                                        return to its tile, so that the return's merge is
+                                        forwarded to it.
+A lookup and a return to one tile       The order is free, whether they arrive at one edge or     hiz_issue lookup_ready
+                                        one of them is still queued, and they are merged in the   ahead of return_ready,
+                                        order in which the slice issues them. A return merged     hiz_merge generation_match
+                                        first is checked against the generation before the
+                                        lookup and tightens the entry, and the lookup sees the
+                                        tightened entry. A return merged after a widening is
+                                        stale. A read-only lookup keeps the generation, so the
+                                        return tightens in either order. On an idle slice a
+                                        return reaches the issue stage one cycle later than a
+                                        lookup transferred at the same edge, and the lookup goes
+                                        first when both are ready, so the return is merged first
+                                        only when it arrives at least two edges before the
+                                        lookup.
+Two returns to one tile                 Applied in arrival order, each against the generation at  hiz_update_queue, first
+                                        its merge. Both can tighten, because tightening keeps     in, first out
+                                        the generation, and the later one's values stand.
+Returns to one tile on several ports    Returns sampled at one edge are queued and applied in     hiz_update_queue rank
+                                        port order, the lowest port number first. When all match
+                                        the generation, all tighten and the values of the
+                                        highest-numbered port stand.
+A return of another generation          Dropped and counted in CNT_RET_STALE (section 7.2),       hiz_merge generation_match
                                         whether its generation is older or newer than the
-                                        entry's. The entry and the lookups to it are unaffected.
-Returns and a full update queue         A return that finds its slice's update queue without room
-                                        is dropped and counted. When several arrive in one cycle
-                                        and only some fit, which ones are dropped is free.
-Both request buses on one slice         The slice takes the two buses alternately while both hold
-                                        tiles for it and both of its result buffers have room. A
-                                        bus whose head tile waits for a bank or an in-flight table
-                                        entry keeps its turn.
-A write-back and a read on one bank     The write-back goes first and the read waits a cycle.
-A read and a full in-flight table       The read waits until an entry is released.
-Both result ports                       Independent. A stall on one never stops the other, and
-                                        the order between the ports is free.
-A result port held not ready            Each slice has at most 4 tiles of that port between its
-                                        issue and the result port register, and then issues no
-                                        further tile of that port. Later tiles of the port wait
+                                        entry's, and always when the entry's generation is 255.
+                                        The entry and the lookups to it are unaffected.
+A read and a write-back on one bank     The write-back takes the bank. The read of an entry that  hiz_issue bank_blocked
+                                        the in-flight table does not hold waits while a
+                                        write-back uses its bank. A lookup or return that hits
+                                        the table needs no read and does not wait.
+A read and a full in-flight table       The read waits until an entry is released. The schedule   hiz_issue table_full
+                                        never fills the table (Specification, section 4.3).
+Lookups to different tiles              The order is free, on one port or on two. Results of one  hiz_res_merge
+                                        port can leave in another order than their requests, and
+                                        each carries its request's tag.
+======================================  ========================================================  ==========================
+
+10.2 Ports, buses and queues
+----------------------------
+
+Requests that compete for a port, a bus, a queue or the issue slot of a slice
+meet as the following table shows.
+
+======================================  ========================================================  ==========================
+Requests that meet                      Outcome                                                   Decided by
+======================================  ========================================================  ==========================
+Both request buses on one slice         The slice takes the two buses alternately while both      hiz_issue preferred_port
+                                        hold tiles for it and both of its result buffers have
+                                        room. A bus whose head tile waits for a bank or an
+                                        in-flight table entry keeps its turn.
+Lookups and returns in one slice        A slice issues at most one operation per cycle. A lookup  hiz_issue lookup_ready and
+                                        goes first, at most once every two cycles, and returns    return_pop
+                                        take the other cycles. While a lookup waits for a bank
+                                        or a table entry, no return issues. A lookup whose port
+                                        has no result credit is not a candidate and holds no
+                                        return back.
+Returns and a full update queue         The update queue of a slice holds 8 returns from their    hiz_update_queue free and
+                                        arrival until their merge. A return that finds it         rank
+                                        without room is dropped and counted in CNT_RET_FULL.
+                                        When several arrive at one slice in one cycle and only
+                                        some fit, those of the lowest-numbered ports are taken.
+Results of slices on one port           While no result of the port waits in the result merge,    hiz_res_merge bypass and
+                                        an arriving result goes straight to the port register,    priority_q
+                                        the lowest-numbered slice first, and the others wait.
+                                        Waiting results are taken round robin over the slices.
+Both result ports                       Independent. A stall on one never stops the other, and    hiz_res_merge, one arbiter
+                                        the order between the ports is free.                      and register for each port
+A result port held not ready            Each slice has at most 4 tiles of that port between its   hiz_result_buffer credits,
+                                        issue and the result port register, and then issues no    hiz_dist credit_q,
+                                        further tile of that port. Later tiles of the port wait   hiz_skid_buffer ready_q
                                         in the slice's input queue and then in the distributor,
                                         which sends the tiles of one port in order, so a tile
-                                        that waits for one slice also holds back the tiles behind
-                                        it. rastP_ready falls when the port's buffer is full. The
-                                        other port keeps its rate.
-RETURN_ENABLE written against returns   A return is taken or dropped by the value of
-                                        RETURN_ENABLE at its arrival, with either outcome in the
-                                        window of the write. A return taken before a write of 0
-                                        is still processed as usual.
-A return and an initialization          A return that arrives before the INIT write reaches the
-                                        merge unit before the walk and is then overwritten by it.
-                                        A return that arrives after the write and before the walk
-                                        ends is dropped and counted in CNT_RET_DISABLED. Either
-                                        outcome is allowed in the window of the write.
-A lookup and an initialization          Ready falls at the second clk edge after the INIT write
-                                        takes effect, so before csr_ack rises, and stays 0 until
-                                        the walk ends. Every request transferred before ready
-                                        falls is processed before the walk, and its result is
+                                        that waits for one slice also holds back the tiles
+                                        behind it. rastP_ready falls when the port's buffer is
+                                        full. With every tile of the port in one slice, the port
+                                        takes 11 requests before rastP_ready falls, one in the
+                                        result port register, 4 between the slice's issue and
+                                        that register, 4 in the slice's input queue and 2 in the
+                                        skid buffer. The other port keeps its rate.
+======================================  ========================================================  ==========================
+
+10.3 Registers
+--------------
+
+The register port carries one access at a time, so two register accesses never
+meet. An access meets the traffic and the initialization sequence as the
+following table shows.
+
+======================================  ========================================================  ==========================
+Requests that meet                      Outcome                                                   Decided by
+======================================  ========================================================  ==========================
+A register write and a read             The port performs one access for each handshake, so a     hiz_regs port_state_q
+                                        write and a read never share a cycle. A read started
+                                        after the acknowledge of a write returns the written
+                                        value.
+A read and a change by the block        The read returns the register as it stood before its      hiz_regs rdata_hold_q
+                                        access edge. A change by the block at that edge, such as
+                                        a counter step, INIT_BUSY falling or RETURN_ENABLE
+                                        cleared at the start of a walk, is seen by the next
+                                        read.
+A counter read and counted events       The count holds every event before the rise of csr_req    hiz_regs accepted_q and
+                                        and none after the rise of csr_ack, and either outcome    sent_q, hiz_event_counter
+                                        is allowed in between. Requests and results are counted   step_q
+                                        within 3 clk edges of their transfer, so a read of
+                                        CNT_REQUESTS holds the requests transferred up to the
+                                        fourth edge before its access edge.
+A counter write and counted events      An event in the window of the write may or may not be     hiz_event_counter, clear
+                                        counted. A clear and a step at one edge leave 0.          ahead of step_q
+                                        Requests and results count at their transfer, and
+                                        returns dropped on a full queue or while closed at their
+                                        arrival. Applied and stale returns count when the merge
+                                        unit decides them, which can be many cycles after their
+                                        arrival.
+RETURN_ENABLE written against returns   A return is taken or dropped by the value of              hiz_regs gate_open_q,
+                                        RETURN_ENABLE at its arrival, with either outcome in the  hiz_upd_router gate_q
+                                        window of the write. The new value applies to returns
+                                        sampled from the second clk edge after the access edge.
+                                        A return taken before a write of 0 is still processed as
+                                        usual.
+A return and an INIT write              Returns sampled up to the access edge of the write are    hiz_regs write_init and
+                                        taken, reach the merge unit before the walk and are then  gate_open_q
+                                        overwritten by it. Later ones are dropped and counted in
+                                        CNT_RET_DISABLED. Either outcome is allowed in the
+                                        window of the write.
+A return during the walk                Dropped and counted in CNT_RET_DISABLED, also after a     hiz_regs init_state_q and
+                                        write of 1 to RETURN_ENABLE during the walk. From the     gate_open_q
+                                        end of the walk, returns are taken if RETURN_ENABLE is
+                                        1.
+A lookup and an INIT write              The last request is transferred at the first clk edge     hiz_regs port_open_q,
+                                        after the access edge of the write, before csr_ack        hiz_skid_buffer ready_q
+                                        rises, and rastP_ready is 0 from that edge until the
+                                        walk ends. Every request transferred before ready falls
+                                        is processed before the walk, and its result is
                                         delivered.
-A result port and an initialization     The walk starts only when no tile waits in a slice or in
-                                        the distributor, and a slice issues a tile only with room
-                                        for its result. A result port held not ready can
+A result port and an initialization     The walk starts only when no tile waits in a slice or in  hiz_regs drained_q and
+                                        the distributor, and a slice issues a tile only with      spine_idle_q
+                                        room for its result. A result port held not ready can
                                         therefore hold off the walk, and INIT_BUSY stays 1 until
                                         the port takes results. Results that wait in the result
                                         merge leave during and after the walk.
-A return from an earlier state          A return that the backend issued before a core reset or
+A return from an earlier state          A return that the backend issued before a core reset or   hiz_merge generation_match
                                         an initialization can match the generation of an entry
                                         that was widened after the walk, and would then tighten
                                         it with old values. The block drops returns only until
                                         software sets RETURN_ENABLE again, so the backend must
                                         have drained such returns by then (section 8, rule 4).
-A register write and an initialization  A write of CLEAR_DEPTH or CLEAR_STENCIL while INIT_BUSY is
-                                        1 may or may not reach the walk in progress, and holds
-                                        for later initializations. A write of 1 to RETURN_ENABLE
-                                        while INIT_BUSY is 1 may be cleared again when the walk
-                                        starts, and returns stay dropped until the walk ends. A
-                                        write of COMMAND.INIT while INIT_BUSY is 1 either joins
-                                        the initialization in progress or starts one more after
-                                        it, and INIT_BUSY stays 1 until the last walk ends.
-A counter write and a counted event     An event in the window of the write may or may not be
-                                        counted. Requests and results count at their transfer,
-                                        and returns dropped on a full queue or while closed at
-                                        their arrival. Applied and stale returns count when the
-                                        merge unit decides them, which can be many cycles after
-                                        their arrival.
-A core reset and an initialization      The reset ends the walk in progress and drops an
-                                        initialization that was requested and not yet started.
-                                        The walk after the reset writes the widest summary.
-rst_n falling during transfers          The ports keep working until the third clk edge after
-                                        rst_n falls, because the synchronizer brings the
+Clear value written while INIT_BUSY     The walk in progress uses the new CLEAR_DEPTH or          hiz_regs init_start, which
+                                        CLEAR_STENCIL if the access edge of the write comes       loads init_depth_q and
+                                        before the walk starts, which the ports do not show. The  init_stencil_q
+                                        value holds for later initializations.
+RETURN_ENABLE written while INIT_BUSY   A write of 1 whose access edge comes before the walk      hiz_regs init_start, which
+                                        starts is cleared again when the walk starts. A later     clears return_enable_q
+                                        one stands, and returns stay dropped until the walk ends
+                                        and are taken after it.
+COMMAND.INIT written while INIT_BUSY    The write joins the initialization in progress if its     hiz_regs init_pending_q
+                                        walk has not started, or else starts one more after it.
+                                        INIT_BUSY stays 1 until the last walk ends.
+A STATUS read and an INIT write         A read started after the acknowledge of the write         hiz_regs init_busy
+                                        returns INIT_BUSY at 1 until the last walk ends.
+A core reset and an initialization      The reset ends the walk in progress and drops an          hiz_regs init_state_q,
+                                        initialization that was requested and not yet started.    hiz_summary_store
+                                        The walk after the reset writes the widest summary.       walk_widest
+======================================  ========================================================  ==========================
+
+10.4 Resets and test inputs
+---------------------------
+
+A reset of one clock domain, or a change of the test inputs, meets the traffic
+and the register port as the following table shows. The effect of each reset
+alone is given in the Specification, section 2.3.
+
+======================================  ========================================================  ==========================
+Requests that meet                      Outcome                                                   Decided by
+======================================  ========================================================  ==========================
+rst_n falling during transfers          The ports keep working until the third clk edge after     hiz_reset_sync delay1 and
+                                        rst_n falls, because the synchronizer brings the          delay2
                                         assertion to the registers on clk edges. Requests and
                                         returns transferred at those edges are lost, and results
                                         transferred there are delivered. After that edge,
                                         rastP_ready and resP_valid are 0 until the reset ends.
-A register access and rst_n             An access not yet acknowledged is performed once the core
-                                        is out of reset, so its effect and read data follow the
-                                        reset.
-A register access and reg_rst_n         csr_ack falls by the third reg_clk edge after reg_rst_n
-                                        falls, and the access may or may not have taken effect.
+A register access and rst_n             An access not yet acknowledged is performed once the      hiz_regs ack_level_q
+                                        core is out of reset, so its effect and read data follow
+                                        the reset.
+reg_rst_n and core traffic              Unaffected. Requests, returns, results, the register      reset of the reg_clk side
+                                        file, the counters and the stores carry on.               only
+A register access and reg_rst_n         csr_ack falls by the third reg_clk edge after reg_rst_n   hiz_regs port_state_q and
+                                        falls, and the access may or may not have taken effect.   request_level_q
                                         The host starts it again after the reset.
-======================================  ==========================================================
+scan_en or test_mode in operation       Not allowed. Both are held at 0 in functional mode        hiz_clock_gate
+                                        (Integration Notes, section 2.2). scan_en opens every     test_enable,
+                                        clock gate, so that enabled registers load out of turn,   hiz_reset_sync test_mode
+                                        and in the netlist it shifts every scan flop. test_mode
+                                        connects the reset pins straight to the synchronous
+                                        resets. The state of both domains, the registers, the
+                                        summary entries and all traffic in flight are then
+                                        undefined. After scan, the block is brought up again as
+                                        the Integration Notes, section 2.4, describe, and the
+                                        walk after the core reset rewrites every entry.
+======================================  ========================================================  ==========================
 
 A request, return or register access in the first cycle after a reset ends
 finds its port in the state that the Specification, section 2.4, gives. A
