@@ -219,13 +219,27 @@ proc delay_early_slice_clocks {tolerance cell prefix parasitics} {
 }
 
 # Clock pins of the registers on the clock's port paths: those that an
-# input port reaches and those that reach an output port. Sign-off holds
+# input port reaches and those that reach an output port. The scan and
+# test ports are left out, since the flow's constraints leave scan_en free
+# and every scan mux would pass it to every register. Sign-off holds
 # each of them within a share of the period of their mean arrival (5% at
 # ASAP7, 50 ps at 1 GHz).
 proc port_register_pins {clock} {
   set names [dict create]
-  set points [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-                     [all_fanin -to [all_outputs] -startpoints_only -flat]]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|scan_in.*)$} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set points [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to $outputs -startpoints_only -flat]]
   foreach point $points {
     if {[catch {sta::sta_to_db_pin $point} iterm] || $iterm eq "NULL"} {
       continue
@@ -265,7 +279,10 @@ proc clock_balance_gated {net} {
 # mean of the clock's port registers are moved to a nearby leaf net of the
 # same clock, below no clock gate, whose registers arrive nearest that
 # mean, if it lies within the radius (um) of the register and takes out at
-# least 10 ps. A register below a clock gate stays where it is. In
+# least 10 ps. A leaf net takes at most a third of its own registers'
+# count (four at least), since a probe on the global routes of
+# top_route_11 put 74 registers on one leaf net without a limit. A
+# register below a clock gate stays where it is. In
 # top_route_8's sign-off, the port registers of clk spread 93.4 ps from
 # their mean at SS, 47 of 2,348 beyond 50 ps, among them the distributor's
 # skid register at the die's west end on a copy of its leaf buffer; the
@@ -289,6 +306,7 @@ proc mend_port_skew {clock target radius} {
   array set leaf_sum {}
   array set leaf_count {}
   array set leaf_places {}
+  array set leaf_added {}
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
@@ -308,6 +326,7 @@ proc mend_port_skew {clock target radius} {
       }
       set leaf_sum($name) 0.0
       set leaf_count($name) 0
+      set leaf_added($name) 0
       set leaf_places($name) {}
     }
     set leaf_sum($name) [expr {$leaf_sum($name) + [clock_balance_arrival $pin]}]
@@ -336,7 +355,8 @@ proc mend_port_skew {clock target radius} {
     set best_error [expr {abs($error) - 10.0}]
     foreach name [array names leaf_sum] {
       set leaf_error [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
-      if {abs($leaf_error) >= $best_error || $name eq [$old_net getName]} {
+      if {abs($leaf_error) >= $best_error || $name eq [$old_net getName]
+          || $leaf_added($name) >= max(4, $leaf_count($name) / 3)} {
         continue
       }
       foreach place $leaf_places($name) {
@@ -357,6 +377,7 @@ proc mend_port_skew {clock target radius} {
     set new_net [$block findNet $best]
     $iterm disconnect
     $iterm connect $new_net
+    incr leaf_added($best)
     lappend moved [$inst getName]
     lappend nets [$old_net getName] $best
     utl::report [format "clock_balance.tcl: %s at %+.1f ps moved from %s to %s, whose registers arrive at %+.1f ps" \

@@ -77,7 +77,7 @@ proc repair_round {round} {
     # 94.1 ps at SS against the limit of 50 ps. Moving them here lets the
     # one detailed route lay their new clock wires. The moves are made by
     # odb, so the routes and estimates are renewed as after the copies.
-    lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 40.0] moved_registers rewired_nets
+    lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 60.0] moved_registers rewired_nets
     global_route -end_incremental -resistance_aware
     estimate_parasitics -placement
     global_route -start_incremental
