@@ -23,7 +23,9 @@ sign-off output is build/signoff/hiz_top_noeco), and slice figures from run
 slice_route_2 (build/signoff/hiz_slice). The top of that run does not meet
 setup and hold, so its figures stand until a routed top signs off. Every
 timing, power and IR-drop figure that involves the SRAM rests on its
-typical-only model and is an estimate (section 6).
+typical-only model and is an estimate (section 6). The tables of pins, scan
+chains, slice and bank places, feedthrough stages and clock arrivals are
+printed from the databases by scripts/integration_figures.tcl.
 
 2. Boundary of the block
 ========================
@@ -32,92 +34,113 @@ typical-only model and is an estimate (section 6).
 --------
 
 Every signal pin of hiz_top is listed in the following table, by edge, with
-its layer, the span of its pin centres along the edge and its timing budget.
-Coordinates are in um from the lower left corner of the block in R0, so a
-west or east pin is given by y and a north or south pin by x. The pins were
-read from the routed database (run top_route_2).
+its layer and the span of its pin centres along the edge. Coordinates are in
+um from the lower left corner of the block in R0, so a west or east pin is
+given by y and a north or south pin by x. The pins were read from the routed
+database (run top_route_2).
 
-=====  ==================  ===  ==========  =================  =======  ==========  ==========
-Edge   Pins                Dir  Layer       Span (um)          Clock    Input       Output
-=====  ==================  ===  ==========  =================  =======  ==========  ==========
-West   rast0_valid         in   M4          y 142.956          clk      450 ps
-West   rast0_ready         out  M4          y 152.556          clk                  450 ps
-West   rast0_data[159:0]   in   M4 77,      y 122.512-154.092  clk      450 ps
-                                M6 83
-West   rast1_valid         in   M6          y 149.904          clk      450 ps
-West   rast1_ready         out  M6          y 149.776          clk                  450 ps
-West   rast1_data[159:0]   in   M4 114,     y 113.196-150.032  clk      450 ps
-                                M6 46
-West   ft_in[575:0]        in   M4 336,     y 113.168-171.276  clk      400 ps
-                                M6 240
-East   ft_out[575:0]       out  M4 336,     y 113.168-171.276  clk                  400 ps
-                                M6 240
-North  rbe0_valid          in   M7          x 405.968          clk      550 ps
-North  rbe0_data[79:0]     in   M7          x 366.864-438.096  clk      550 ps
-North  rbe1_valid          in   M7          x 407.760          clk      550 ps
-North  rbe1_data[79:0]     in   M7          x 397.456-482.320  clk      550 ps
-North  rbe2_valid          in   M7          x 432.720          clk      550 ps
-North  rbe2_data[79:0]     in   M7          x 367.376-432.464  clk      550 ps
-North  rbe3_valid          in   M7          x 437.840          clk      550 ps
-North  rbe3_data[79:0]     in   M7          x 432.976-481.808  clk      550 ps
-South  clk                 in   M7          x 348.688          clock
-South  reg_clk             in   M7          x 331.280          clock
-South  rst_n               in   M7          x 330.768          none
-South  reg_rst_n           in   M7          x 331.024          none
-South  test_mode           in   M7          x 330.512          clk      40% of
-                                                                        period
-South  scan_en             in   M7          x 183.760          clk      40% of
-                                                                        period
-South  res0_valid          out  M7          x 313.104          clk                  500 ps
-South  res0_ready          in   M7          x 312.848          clk      500 ps
-South  res0_data[47:0]     out  M7          x 294.032-310.800  clk                  500 ps
-South  res1_valid          out  M7          x 367.632          clk                  500 ps
-South  res1_ready          in   M7          x 367.120          clk      500 ps
-South  res1_data[47:0]     out  M7          x 358.864-377.680  clk                  500 ps
-South  csr_req             in   M7          x 352.720          reg_clk  4.5 ns
-South  csr_we              in   M7          x 331.536          reg_clk  4.5 ns
-South  csr_addr[15:0]      in   M7          x 337.808-357.840  reg_clk  4.5 ns
-South  csr_wdata[31:0]     in   M7          x 179.344-358.608  reg_clk  4.5 ns
-South  csr_ack             out  M7          x 341.392          reg_clk              4.5 ns
-South  csr_rdata[31:0]     out  M7          x 335.248-358.352  reg_clk              4.5 ns
-South  scan_in, scan_out   in,  M7          x 86.096-91.472    clk      40% of      40% of
-       [19:16], [3:0]      out                                          period      period
-South  scan_in, scan_out   in,  M7          x 261.136-266.576  clk      40% of      40% of
-       [23:20], [7:4]      out                                          period      period
-South  scan_in, scan_out   in,  M7          x 438.032-443.472  clk      40% of      40% of
-       [27:24], [11:8]     out                                          period      period
-South  scan_in, scan_out   in,  M7          x 612.752-618.320  clk      40% of      40% of
-       [31:28], [15:12]    out                                          period      period
-South  scan_in[34:32]      in   M7          x 178.320-178.832  clk      40% of
-                                                                        period
-South  scan_out[34:32]     out  M7          x 244.752-257.040  clk                  40% of
-                                                                                    period
-South  scan_in[35]         in   M7          x 179.088          reg_clk  4.0 ns
-South  scan_out[35]        out  M7          x 249.104          reg_clk              4.0 ns
-=====  ==================  ===  ==========  =================  =======  ==========  ==========
+=====  ==================  ====  ==========  =================
+Edge   Pins                Dir   Layer       Span (um)
+=====  ==================  ====  ==========  =================
+West   rast0_valid         in    M4          y 142.956
+West   rast0_ready         out   M4          y 152.556
+West   rast0_data[159:0]   in    M4 77,      y 122.512-154.092
+                                 M6 83
+West   rast1_valid         in    M6          y 149.904
+West   rast1_ready         out   M6          y 149.776
+West   rast1_data[159:0]   in    M4 114,     y 113.196-150.032
+                                 M6 46
+West   ft_in[575:0]        in    M4 336,     y 113.168-171.276
+                                 M6 240
+East   ft_out[575:0]       out   M4 336,     y 113.168-171.276
+                                 M6 240
+North  rbe0_valid          in    M7          x 405.968
+North  rbe0_data[79:0]     in    M7          x 366.864-438.096
+North  rbe1_valid          in    M7          x 407.760
+North  rbe1_data[79:0]     in    M7          x 397.456-482.320
+North  rbe2_valid          in    M7          x 432.720
+North  rbe2_data[79:0]     in    M7          x 367.376-432.464
+North  rbe3_valid          in    M7          x 437.840
+North  rbe3_data[79:0]     in    M7          x 432.976-481.808
+South  clk                 in    M7          x 348.688
+South  reg_clk             in    M7          x 331.280
+South  rst_n               in    M7          x 330.768
+South  reg_rst_n           in    M7          x 331.024
+South  test_mode           in    M7          x 330.512
+South  scan_en             in    M7          x 183.760
+South  res0_valid          out   M7          x 313.104
+South  res0_ready          in    M7          x 312.848
+South  res0_data[47:0]     out   M7          x 294.032-310.800
+South  res1_valid          out   M7          x 367.632
+South  res1_ready          in    M7          x 367.120
+South  res1_data[47:0]     out   M7          x 358.864-377.680
+South  csr_req             in    M7          x 352.720
+South  csr_we              in    M7          x 331.536
+South  csr_addr[15:0]      in    M7          x 337.808-357.840
+South  csr_wdata[31:0]     in    M7          x 179.344-358.608
+South  csr_ack             out   M7          x 341.392
+South  csr_rdata[31:0]     out   M7          x 335.248-358.352
+South  scan_in, scan_out   in,   M7          x 86.096-91.472
+       [19:16], [3:0]      out
+South  scan_in, scan_out   in,   M7          x 261.136-266.576
+       [23:20], [7:4]      out
+South  scan_in, scan_out   in,   M7          x 438.032-443.472
+       [27:24], [11:8]     out
+South  scan_in, scan_out   in,   M7          x 612.752-618.320
+       [31:28], [15:12]    out
+South  scan_in[34:32]      in    M7          x 178.320-178.832
+South  scan_out[34:32]     out   M7          x 244.752-257.040
+South  scan_in[35]         in    M7          x 179.088
+South  scan_out[35]        out   M7          x 249.104
+=====  ==================  ====  ==========  =================
 
 The West, East, North and South edges carry 900, 576, 324 and 261 pins. The
-layer entry M4 77, M6 83 means that 77 bits of the bus are on M4 and 83 on
-M6. The block has no supply pin in its database (section 4.1).
+layer entry M4 77, M6 83 means that 77 bits of the bus are on M4 and 83 on M6.
+The scan pins of the slices of one column (slice k and slice k+4) stand
+together on the south edge within that column's span. The block has no supply
+pin in its database (section 4.1).
 
 2.2 Port timing
 ---------------
 
 An input budget is the part of the clock period that the chip may use before
-the pin, and an output budget the part that the chip needs after the pin. A
-budget applies to every signal of its row, so a ready output carries the same
-figure as the inputs of its port. Budgets count from the mean clock arrival
-at the port registers (section 2.3). The scan and test budgets are 40% of the
-core period, 400 ps in functional mode and 4.0 ns in shift mode, and
-scan_en and test_mode are held at 0 in functional mode. In shift mode the
-functional ports keep their functional budgets.
+the pin, and an output budget the part that the chip needs after the pin. The
+budgets are given in the following table. P is 0 or 1 and N is 0 to 3.
 
-Each port is registered at the block's edge with no logic between the pin and
-its register. The exception is res0_ready and res1_ready, which drive the
-load enable of their result port register and the pop of the result merge
-directly. rst_n and reg_rst_n are asynchronous and have no clocked budget.
-Each pin's path to its synchronizer, and in shift mode through the bypass to
-the synchronous resets, is held within 1.0 ns.
+====================================  =======  ==============  ==============
+Ports                                 Clock    Input budget    Output budget
+====================================  =======  ==============  ==============
+rastP_valid, rastP_data               clk      450 ps
+rastP_ready                           clk                      450 ps
+rbeN_valid, rbeN_data                 clk      550 ps
+resP_ready                            clk      500 ps
+resP_valid, resP_data                 clk                      500 ps
+ft_in                                 clk      400 ps
+ft_out                                clk                      400 ps
+scan_in[34:0], scan_en, test_mode     clk      40% of period
+scan_out[34:0]                        clk                      40% of period
+csr_req, csr_we, csr_addr, csr_wdata  reg_clk  4.5 ns
+csr_ack, csr_rdata                    reg_clk                  4.5 ns
+scan_in[35]                           reg_clk  4.0 ns
+scan_out[35]                          reg_clk                  4.0 ns
+====================================  =======  ==============  ==============
+
+A budget applies to every signal of its row, so a ready output carries the
+same figure as the inputs of its port. The scan and test budgets are 40% of
+the core period, 400 ps in functional mode and 4.0 ns in shift mode, and
+scan_en and test_mode are held at 0 in functional mode. In shift mode the
+functional ports keep their functional budgets. Every minimum delay is 0, so
+an input may change right at the clock edge and an output changes no earlier
+than that edge. Each input is taken as driven by a BUFx4_ASAP7_75t_R cell and
+each output as loaded with 5 fF.
+
+Budgets count from the clock arrival at one reference register of the top
+(section 2.3). Each port is registered at the block's edge with no logic
+between the pin and its register. The exception is res0_ready and res1_ready,
+which drive the load enable of their result port register and the pop of the
+result merge directly. rst_n and reg_rst_n are asynchronous and have no
+clocked budget. Each pin's path to its synchronizer, and in shift mode through
+the bypass to the synchronous resets, is held within 1.0 ns.
 
 2.3 Clocks and latency
 ----------------------
@@ -128,12 +151,15 @@ the centre of the south edge. The block's clock tree is balanced inside the
 block, including the slices' insertion delay, and there are no divided or
 generated clocks at the boundary. reg_clk clocks only the register port.
 
-Because the budgets count from the mean arrival at the port registers, the
-chip's tree must deliver each clock to the registers of the neighbouring
-blocks later than to the pin of hiz_top by the latency in the following
-table. The pin is therefore balanced as a sink with that insertion delay. The
-figures are the sign-off clock check's port-register figures (run
-top_route_2).
+The port budgets count from the rising clock arrival at a reference register
+of each clock, the top register whose arrival is nearest the mean arrival over
+all of the top's registers of that clock at every corner. The slices'
+registers are not part of that mean. Sign-off requires every port register to
+arrive within 50 ps of the mean. The chip's tree must therefore deliver each
+clock to the registers of the neighbouring blocks later than to the pin of
+hiz_top by the latency in the following table, and the pin is balanced as a
+sink with that insertion delay. The figures are the sign-off clock check's
+port-register figures (run top_route_2).
 
 =========  ======  ===================  =============================  ===============
 Clock      Corner  Mean latency at      Largest deviation from mean    Port registers
@@ -167,19 +193,22 @@ during reset in section 2.4. The chip brings the block up as follows:
 3. Hold rst_n low for at least 64 clk cycles and reg_rst_n for at least 4
    reg_clk cycles.
 4. Release both, in either order.
-5. The store initialization after the core reset then runs. rast0_ready and
-   rast1_ready rise at the 282nd clk edge after the first edge that samples
-   rst_n high (Specification, section 5.1), and STATUS.INIT_BUSY reads 0 from
-   then on.
-6. The register port takes a request from about the fifth reg_clk edge after
-   reg_rst_n rises. An access made while the core is still in reset waits
-   and is performed when the core leaves reset.
+5. The store initialization after the core reset then runs. Counting the
+   first clk edge that samples rst_n high as edge 1, rast0_ready and
+   rast1_ready rise at edge 282 (Specification, section 5.1), and
+   STATUS.INIT_BUSY reads 0 from then on.
+6. Counting the first reg_clk edge that samples reg_rst_n high as edge 1, the
+   register port leaves reset at edge 5 and takes a request that was high at
+   edge 4. An access made while the core is still in reset waits and is
+   performed when the core leaves reset.
 7. Software sets CONTROL.RETURN_ENABLE once the render backend has drained
    its returns of the previous state (Interface Specification, section 9.3).
 
-Until the third clk edge after rst_n falls, the ports keep working.
-Requests and returns taken at those edges are lost with the rest of the
-traffic (Interface Specification, section 10).
+The core reset reaches the top's registers at the third clk edge after
+rst_n falls, and the slices' registers three edges later, through the spine
+reset pipeline and each slice's own reset register. Requests and returns
+taken at the first two edges are lost with the rest of the traffic
+(Interface Specification, section 10).
 
 2.5 Feedthrough
 ---------------
@@ -187,12 +216,14 @@ traffic (Interface Specification, section 10).
 The shader export's 576-bit bus to the render backends crosses the block
 from ft_in on the west edge to ft_out on the east edge, with ft_out[i] facing
 ft_in[i] at the same y. It passes three register stages, with no logic and no
-reset, so ft_out in each cycle equals ft_in three cycles earlier. The
+reset, so ft_out in each cycle equals ft_in three clk cycles earlier. The
 feedthrough runs through either reset. In scan shift its registers are part
 of the top's clk chains, so its contents are lost.
 
-The floorplan fences the three stages at one quarter, one half and three
-quarters of the width, but global placement did not hold the fences, and the
+The floorplan gives each stage a fence 12 um wide over the full height of the
+spine, centred at one quarter, one half and three quarters of the core width
+(x = 175.4, 348.7 and 522.0 um). A fence binds the stage's 576 flops and lets
+other cells share its area. Global placement did not hold the fences, and the
 routed top has the stages near the spine centre. Only 28 of the 1,728 stage
 flops stand inside their fence. The place of each stage in the routed
 database is given in the following table, as the centres of its 576 flops
@@ -207,19 +238,24 @@ Stage  Register                   Fence at x   Flops at x         Mean x      Fl
        quarters)
 =====  =========================  ===========  =================  ==========  =================
 
-The third stage stands about 290 um from the east edge, and its output path
-to ft_out[235] misses setup at SS by 12.8 ps, the only output of the block
-that misses (run top_route_2).
+The first stage is the input register of ft_in and the third the output
+register of ft_out, so the input and output budgets of 400 ps cover the wire
+from the pin to the stage. The third stage stands about 290 um from the east
+edge, and its output path to ft_out[235] misses setup at SS by 12.8 ps, the
+only output of the block that misses (run top_route_2).
 
 2.6 Scan
 --------
 
-Scan is inserted by the flow, which swaps flops for SDFH cells and stitches
-the chains by location after global placement. scan_out is tied to 0 in the
-RTL and scan_in is unused there. The chains are listed in the following
-table. The lengths were counted by tracing each chain from its scan_in pin to
-its scan_out pin in the final databases (runs top_route_2 and slice_route_2)
-and agree with the stitch reports of the flows.
+Scan is inserted by the flow, which swaps every flop for an SDFH cell and
+stitches the chains by location after global placement. Once the clock tree is
+built, the top's flow puts each of its own chains in the order of the tree's
+leaves (TOP_SCAN_RESTITCH), which keeps the chain's flops and ports. No lockup
+latch is placed. scan_out is tied to 0 in the RTL and scan_in is unused there.
+The chains are listed in the following table. The lengths were counted by
+tracing each chain from its scan_in pin to its scan_out pin in the final
+databases (runs top_route_2 and slice_route_2) and agree with the stitch
+reports of the flows.
 
 ================  ===============================  ========  =====================
 Scan port bits    Chain                            Clock     Scan flops
@@ -232,9 +268,20 @@ Scan port bits    Chain                            Clock     Scan flops
 
 The block holds 39,630 scan flops, 4,053 in each slice and 7,206 in the top.
 The four flops of the top outside the chains are the asynchronous-clear
-stages of the two reset synchronizers, which test_mode bypasses. Shift runs
-at 100 MHz on both clocks with scan_en and test_mode at 1 and both resets
-held high, so a full load of the longest chain takes 2,375 cycles (23.75 us).
+stages of the two reset synchronizers, which test_mode bypasses. The first
+stage of each synchronizer of the register port is a scan flop and is always
+followed by its second stage in the chain.
+
+The SDFH cell has a QN output only, and every chain runs from the QN pin of
+one flop to the SI pin of the next, through buffers only. Each flop therefore
+inverts, and a chain of odd length gives its scan_in pattern back inverted at
+scan_out. A test pattern for a flop in position n of a chain (the first flop
+being 1) is shifted in inverted when n is even.
+
+Shift runs at 100 MHz on both clocks, with scan_en and test_mode at 1 and
+both resets held high. The chains of clk shift on clk and the chain of
+reg_clk on reg_clk, and no chain crosses between the two clocks. A full load
+of the longest chain takes 2,375 cycles (23.75 us).
 
 3. Hash and memory map
 ======================
@@ -247,31 +294,35 @@ The distributor maps each tile one to one onto a slice and an entry index:
 * slice[2:0] = tile_x[2:0] ^ tile_y[2:0] ^ {tile_x[6], tile_y[4], tile_y[3]}
 * index[10:0] = {tile_y[6:0], tile_x[6:3]}
 
-A raster sweep visits all eight slices in each group of eight consecutive
-tiles, and two ports sweeping adjacent rows do not hit one slice in lockstep.
-The update router uses the same hash for returns.
+tile_x and tile_y are the tile coordinates of the request and return words
+(bits [6:0] and [13:7]), so the 128 x 128 tiles fill the 8 x 2,048 entries
+exactly. A raster sweep visits all eight slices in each group of eight
+consecutive tiles, and two ports sweeping adjacent rows do not hit one slice
+in lockstep. The update router uses the same hash for returns.
 
 3.2 Banks and rows
 ------------------
 
 Each slice stores its 2,048 entries in eight fakeram_256x64 banks, one entry
 to a word. The old plan used four fakeram_256x128 macros with two entries to
-a word. The capacity is 131,072 bits in both. Both maps are given in the
-following table, in index bits and in tile bits.
+a word. The capacity is 131,072 bits in both. The role of each index bit in
+both maps is given in the following table.
 
-=================  ==========================  =================================  ============================
-Map                Macro                       Word                               Bits of the word
-=================  ==========================  =================================  ============================
-Old, 4 x 256x128   macro = index[1:0]          word = index[9:2]                  [63:0] if index[10] = 0,
-                   = tile_x[4:3]               = {tile_y[5:0], tile_x[6:5]}       [127:64] if index[10] = 1,
-                                                                                  index[10] = tile_y[6]
-New, 8 x 256x64    bank = index[2:0]           row = index[10:3]                  [63:0]
-                   = tile_x[5:3]               = {tile_y[6:0], tile_x[6]}
-=================  ==========================  =================================  ============================
+============  ===========  ========================  =============================
+Index bits    Tile bits    New map, 8 x 256x64       Old map, 4 x 256x128
+============  ===========  ========================  =============================
+[1:0]         tile_x[4:3]  bank[1:0]                 macro[1:0]
+[2]           tile_x[5]    bank[2]                   word[0]
+[3]           tile_x[6]    row[0]                    word[1]
+[9:4]         tile_y[5:0]  row[6:1]                  word[7:2]
+[10]          tile_y[6]    row[7]                    half, [63:0] at 0 and
+                                                     [127:64] at 1
+============  ===========  ========================  =============================
 
-The bank equals tile_x[5:3], so tiles that follow each other on one slice fall
-in different banks. Every combination of slice, bank and row holds exactly
-one tile. The word at row r of bank b in slice s holds the tile given by:
+The bank is therefore index[2:0] = tile_x[5:3] and the row index[10:3] =
+{tile_y[6:0], tile_x[6]}. Tiles that follow each other on one slice fall in
+different banks. Every combination of slice, bank and row holds exactly one
+tile. The word at row r of bank b in slice s holds the tile given by:
 
 * tile_y = r[7:1]
 * tile_x[6] = r[0] and tile_x[5:3] = b
@@ -279,9 +330,25 @@ one tile. The word at row r of bank b in slice s holds the tile given by:
 
 In the netlists, bank b of slice s is the instance u_store.u_bankb.u_macro
 inside u_slices (for example u_slice3/u_store.u_bank5.u_macro), behind the
-wrapper hiz_sram_256x64. In each slice they stand in one row along the edge away from
-the spine, in pairs that face a shared pin channel, as the following table
-shows in slice coordinates (run slice_route_2).
+wrapper hiz_sram_256x64. The first and last rows of every bank are reached by
+the tiles in the following table, for slice s = 0 to 7.
+
+====  ================================  ================  ==================
+Bank  Instance in slice s               Row 0             Row 255
+====  ================================  ================  ==================
+0     u_slices/u_store.u_bank0.u_macro  tile (s, 0)       tile (64 + s, 127)
+1     u_slices/u_store.u_bank1.u_macro  tile (8 + s, 0)   tile (72 + s, 127)
+2     u_slices/u_store.u_bank2.u_macro  tile (16 + s, 0)  tile (80 + s, 127)
+3     u_slices/u_store.u_bank3.u_macro  tile (24 + s, 0)  tile (88 + s, 127)
+4     u_slices/u_store.u_bank4.u_macro  tile (32 + s, 0)  tile (96 + s, 127)
+5     u_slices/u_store.u_bank5.u_macro  tile (40 + s, 0)  tile (104 + s, 127)
+6     u_slices/u_store.u_bank6.u_macro  tile (48 + s, 0)  tile (112 + s, 127)
+7     u_slices/u_store.u_bank7.u_macro  tile (56 + s, 0)  tile (120 + s, 127)
+====  ================================  ================  ==================
+
+In each slice the banks stand in one row along the edge away from the spine,
+in pairs that face a shared pin channel, as the following table shows in
+slice coordinates (run slice_route_2).
 
 ====  ===============  ===========  ==============
 Bank  x (um)           Orientation  Pins facing
@@ -304,35 +371,45 @@ placed in MX, which mirrors these places in y (section 5.1).
 
 The 64-bit entry is stored unchanged in its bank word. Its fields are given in
 the Interface Specification, section 4.4. Their places in the new and the old
-words are given in the following table.
+words, and the two values that an initialization writes, are given in the
+following table.
 
-=============  ==========  =====================  =====================
-Field          256x64      256x128, index[10]=0   256x128, index[10]=1
-=============  ==========  =====================  =====================
-depth min20    [19:0]      [19:0]                 [83:64]
-depth max20    [39:20]     [39:20]                [103:84]
-stencil AND    [47:40]     [47:40]                [111:104]
-stencil OR     [55:48]     [55:48]                [119:112]
-generation     [63:56]     [63:56]                [127:120]
-=============  ==========  =====================  =====================
+=============  ==========  =====================  =====================  =========  ==========================
+Field          256x64      256x128, index[10]=0   256x128, index[10]=1   Widest     Clear value
+=============  ==========  =====================  =====================  =========  ==========================
+depth min20    [19:0]      [19:0]                 [83:64]                0x00000    CLEAR_DEPTH.DEPTH
+depth max20    [39:20]     [39:20]                [103:84]               0xFFFFF    CLEAR_DEPTH.DEPTH
+stencil AND    [47:40]     [47:40]                [111:104]              0x00       CLEAR_STENCIL.STENCIL
+stencil OR     [55:48]     [55:48]                [119:112]              0xFF       CLEAR_STENCIL.STENCIL
+generation     [63:56]     [63:56]                [127:120]              0x00       0x00
+=============  ==========  =====================  =====================  =========  ==========================
+
+The widest summary is the word 0x00FF_00FF_FFF0_0000.
 
 3.4 Bank accesses
 -----------------
 
-Each bank has one enable (ce_in), one write enable (we_in) and an 8-bit row
-address. The enables that each operation of the slice asserts are given in
-the following table, as the RTL of the summary store drives them.
+Each bank has one enable (ce_in), one write enable (we_in), an 8-bit row
+address (addr_in), 64 bits of write data (wd_in) and 64 bits of read data
+(rd_out). The pins that each operation of the slice drives are given in the
+following table, as the RTL of the summary store drives them, with the old
+plan's access beside them.
 
-=======================  =====================  ========  ===========  ===============================
-Operation                Enable                 Write     Row          Data
-=======================  =====================  ========  ===========  ===============================
-Lookup or return, miss   bank index[2:0] only   0         index[10:3]  read, one cycle later
-Lookup or return, hit    none                   none                   taken from the table
-Write-back               bank index[2:0] only   1         index[10:3]  the entry from the table
-Initialization walk      all eight banks,       1         0 to 255,    widest summary, or the clear
-                         each cycle                       one a cycle  value
-Slice reset, idle        none                   none
-=======================  =====================  ========  ===========  ===============================
+=======================  ===============  =====  ===========  ==================  ===================================
+Operation                ce_in            we_in  addr_in      Data                Old plan, 4 x 256x128
+=======================  ===============  =====  ===========  ==================  ===================================
+Lookup, miss             bank index[2:0]  0      index[10:3]  rd_out, one cycle   macro index[1:0], word index[9:2],
+                         only                                 later               half index[10] of the 128 bits read
+Return, miss             bank index[2:0]  0      index[10:3]  rd_out, one cycle   as a lookup
+                         only                                 later
+Lookup or return, hit    none             0                   the in-flight       none
+                                                              table's value
+Write-back               bank index[2:0]  1      index[10:3]  wd_in, the entry    macro index[1:0], word index[9:2],
+                         only                                 from the table      all 128 bits
+Walk, cycle r            all eight banks  1      r            wd_in, widest or    all four macros, word r, the value
+                                                              clear value         in both halves
+Slice in reset, idle     none             0
+=======================  ===============  =====  ===========  ==================  ===================================
 
 A miss is a lookup or return whose entry is not held in the in-flight table,
 and a hit one whose entry is. A lookup changes its entry when it widens, and a
@@ -342,8 +419,14 @@ write-back, made once no lookup or return is pending on that entry, so merges
 that follow each other while the entry is held give one write. In one cycle a
 bank sees at most one access. A read and a write-back can run in the same
 cycle on two different banks, and a read whose bank is being written back
-waits a cycle. The walk writes row r of all eight banks in its cycle r, for
-256 cycles, and no read or write-back runs during the walk.
+waits a cycle.
+
+The walk after a core reset is armed while the slice is in reset and writes
+row 0 in the first cycle after the slice's reset ends. A requested walk starts
+in the cycle after the slice samples init_req. Either walk writes row r of all
+eight banks in its cycle r (r = 0 to 255), for 256 cycles, and no read or
+write-back runs during it. The withdrawn macro has no write mask, so in the
+old plan a write-back of one entry also wrote the other entry of its word.
 
 3.5 Examples
 ------------
@@ -545,46 +628,76 @@ macro is instantiated only through the wrapper hiz_sram_256x64.
 7. Hand-off views
 =================
 
-The hand-off views are built by make views from the final databases and are
-written to build/views/. They are listed in the following table.
+The hand-off views are built by make views (scripts/collect_views.sh) from
+the final databases of both levels and the output of their last sign-off
+runs, and are written to build/views/hiz_top and build/views/hiz_slice. The
+target stops before writing anything unless each level's sign-off report
+lists the digest of the same 6_final.odb, so that the netlists, parasitics
+and constraints belong to the database that the other views come from. The
+views are listed in the following table, where CORNER is slow, typical or
+fast and MODE is func or shift.
 
-========  ====================  =======================  ================================================
-View      Level                 Corners or modes         Made by
-========  ====================  =======================  ================================================
-GDS       hiz_slice, hiz_top    none                     the flow's GDS merge of the final database with
-                                                         the kit's cell layouts, the top's with the
-                                                         slice's GDS merged in
-LEF       hiz_top               none                     OpenROAD's abstract writer on the final
-                                                         database, then VDD and VSS pins on the M8 and
-                                                         M9 straps and obstructions on M1 to M7 only
-Liberty   hiz_top               slow, typical, fast      a pair a corner (late and early), one corner a
-                                                         session on the final database with its SPEF
-                                                         and propagated clocks, so that every arc holds
-                                                         the clock latency at its port register; input
-                                                         checks include the block's 5% OCV, output arcs
-                                                         come from the routed top at swept port loads
-Verilog   hiz_slice, hiz_top    plain and power-aware    the netlists that sign-off wrote, once without
-                                                         and once with the VDD and VSS connections
-SPEF      hiz_slice, hiz_top    each extraction corner   sign-off's extraction of the final database
-SDC       hiz_top               func, shift at each      sign-off's constraints of each mode and corner,
-                                corner                   in ns, fF and kOhm
-========  ====================  =======================  ================================================
+=======  ==================  ========================  ================================================
+View     Level               Files                     Made by
+=======  ==================  ========================  ================================================
+GDS      hiz_top             hiz_top.gds               the flow's GDS merge of the final database with
+                                                       the kit's cell layouts and the slice's GDS
+GDS      hiz_slice           hiz_slice.gds             the flow's GDS merge of the final slice, whose
+                                                       SRAM cells are empty
+LEF      hiz_top             hiz_top.lef               OpenROAD's abstract writer on the final
+                                                       database, then VDD and VSS pins on the M8 and
+                                                       M9 straps and obstructions on M1 to M7 only
+LEF      hiz_slice           hiz_slice.lef             the abstract that the top's flow reads, written
+                                                       from the slice's database
+Liberty  hiz_top             hiz_top_CORNER.lib,       a pair a corner (late and early), one corner a
+                             hiz_top_CORNER_min.lib    session on the final database with its SPEF
+                                                       and propagated clocks
+Liberty  hiz_slice           hiz_slice_CORNER.lib      the timing view that the top's flow reads, one
+                                                       corner a session
+Verilog  hiz_top, hiz_slice  LEVEL.v, LEVEL.pg.v       the netlists that sign-off wrote, once without
+                                                       and once with the VDD and VSS connections
+SPEF     hiz_top, hiz_slice  LEVEL_CORNER.spef         sign-off's extraction of the final database
+SDC      hiz_top, hiz_slice  LEVEL_MODE_CORNER.sdc     sign-off's constraints of each mode and corner,
+                                                       with a set_units line for its ns, fF and kOhm
+=======  ==================  ========================  ================================================
 
-The netlist of hiz_top instantiates hiz_slice as a macro. The slice's LEF and
-Liberty views at the same three corners, which the top's own timing reads,
-are delivered with it for flat timing and gate-level simulation. Each slice
-view is written once a corner from the routed slice at input transitions of
-0, 50, 100, 200 and 320 ps, and the five models are merged into setup and
-hold tables over the constrained pin transition, because every slice input
-enters through a buffer whose delay grows with the edge (about 30 ps at
-100 ps and 62 ps at 320 ps, SS). Every data input carries a max_transition
-of 320 ps, so the top buffers its nets to the slices to that limit. ASAP7 gives
-one set of extraction rules, so the SPEF is the same at every corner. Timing
-that passes through the SRAM rests on its typical-only view and is an
-estimate. The late Liberty file of a corner is read with -max and the early
-one with -min. Output pins carry no capacitance because the port wire is
-inside the tables, and the output and clock arcs take the chip's own derates.
-Each view is read back once by its consumer, and the model's port timing
-agreed with the routed top within 3.1 ps against a tolerance of 4 ps (make
-views on the top of run top_route_2). Until a routed top signs off, the views
-of hiz_top come from the database without ECO.
+The 35 files and their sources are listed in build/views/views.txt. The
+netlist of hiz_top instantiates hiz_slice as a macro, and the slice's views
+are delivered with the top's for flat timing and gate-level simulation.
+
+Every arc of the top's Liberty views holds the clock latency at its port
+register. Input checks include the block's 5% OCV, and output arcs come from
+the routed top at swept port loads. Output pins carry no capacitance because
+the port wire is inside the tables, and the output and clock arcs take the
+chip's own derates. The late Liberty file of a corner is read with -max and
+the early one with -min.
+
+Each slice Liberty view is written once a corner from the routed slice at
+input transitions of 0, 50, 100, 200 and 320 ps, and the five models are
+merged into setup and hold tables over the constrained pin transition,
+because every slice input enters through a buffer whose delay grows with the
+edge (about 30 ps at 100 ps and 62 ps at 320 ps, SS). Every data input
+carries a max_transition of 320 ps, so the top buffers its nets to the slices
+to that limit. ASAP7 gives one set of extraction rules, so the SPEF is the
+same at every corner. Timing that passes through the SRAM rests on its
+typical-only view and is an estimate.
+
+make views reads each view once by its consumer, as the following table
+shows, and fails when any read fails.
+
+==============================  ==============================================================
+Read                            Check
+==============================  ==============================================================
+scripts/read_views.tcl          one session a corner, the top's abstract (pin edges and layers,
+                                supply pins, obstructions) and Liberty pair in a wrapper
+                                against the routed top's port timing within 4 ps, and the
+                                slice's views
+scripts/read_gds_views.py       both GDS files against their abstracts
+scripts/read_netlist_views.tcl  each netlist with its SPEF and functional SDC, and with the
+                                shift SDC, at each corner
+yosys                           each power-aware netlist, every cell and macro on VDD and VSS
+==============================  ==============================================================
+
+The model's port timing agreed with the routed top within 3.1 ps against the
+tolerance of 4 ps (make views on the top of run top_route_2). Until a routed
+top signs off, the views of hiz_top come from the database without ECO.
