@@ -127,9 +127,11 @@ export PRE_CTS_TCL            = $(TOP_SCRIPTS)/cts_pre.tcl
 export TOP_ECO_REROUTE       ?= changed
 export TOP_ECO_HALO_UM       ?= 0.5
 # Port registers more than this many ps from their mean arrival move to a
-# nearer leaf net, in the global route's repair and again in the ECO
-# (flow/top/grt_repair.tcl, flow/top/eco_swap.tcl; sign-off's limit 50 ps)
+# nearer leaf net in the global route's repair, and in the ECO when
+# TOP_ECO_PORT_MOVES is 1 (flow/top/grt_repair.tcl, flow/top/eco_swap.tcl;
+# sign-off's limit 50 ps)
 export TOP_PORT_SKEW_PS      ?= 40
+export TOP_ECO_PORT_MOVES    ?= 0
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5

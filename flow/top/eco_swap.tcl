@@ -36,12 +36,27 @@ report_state "routed"
 # ----------------------------------------------------------------------------
 # Sign-off's limit is 50 ps. A moved register's new clock wire is at most
 # 40 um long (Manhattan), and the leaf net's mean is read before the move.
-lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 40.0] moved_registers rewired_nets
-set file [open $results/5_5_eco_nets.txt w]
-foreach name $rewired_nets {
-  puts $file $name
+# The moves are off unless TOP_ECO_PORT_MOVES is 1, since their clock nets
+# must then be routed again (top-eco-route, about an hour of detailed
+# routing in top_eco_8), and the repair on the global routes moves the
+# same registers before the detailed route.
+set moved_registers {}
+set rewired_nets {}
+if {$::env(TOP_ECO_PORT_MOVES)} {
+  lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 40.0] moved_registers rewired_nets
+  set file [open $results/5_5_eco_nets.txt w]
+  foreach name $rewired_nets {
+    puts $file $name
+  }
+  close $file
+} else {
+  set ports [port_register_pins clk]
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set spread [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a - $mean)}}]]
+  utl::report [format "eco_swap.tcl: %d port registers of clk, mean arrival %.1f ps, spread %.1f ps, not moved" \
+                 [llength $ports] $mean $spread]
 }
-close $file
 
 # ----------------------------------------------------------------------------
 # Threshold swaps
@@ -67,38 +82,97 @@ proc swap_target {inst step} {
   if {$index < 0 || $index >= [llength $::flavours]} {
     return ""
   }
-  set cells [get_lib_cells -quiet */$stem[lindex $::flavours $index]]
-  if {[llength $cells] == 0} {
-    return ""
+  return [slow_lib_cell $stem[lindex $::flavours $index]]
+}
+
+# The slow corner's cell of a name. The libraries are read by corner, and a
+# swap to another corner's cell (the first match of a plain search may be
+# the fast one) would time the instance with that corner's delays
+# everywhere, which a probe on top_route_11's global routes showed as hold
+# 23 ps worse at SS after every swap had been undone.
+proc slow_lib_cell {name} {
+  foreach cell [get_lib_cells -quiet */$name] {
+    if {[string match "*_SS_*/*" [get_full_name $cell]]} {
+      return $cell
+    }
   }
-  return [lindex $cells 0]
+  return ""
 }
 
 # Setup: cells on paths at SS that miss by more than minus the margin move
-# one step faster, a few rounds over
-set setup_margin 5.0
-set swaps 0
-for {set round 1} {$round <= 6} {incr round} {
-  set swapped [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
-                      -endpoint_path_count 4 -slack_max $setup_margin -sort_by_slack] {
+# one step faster, a few rounds over. The path ends are read in full before
+# any swap, since a swap frees them at the next timing update, and only from
+# the startpoint on, since a path's points begin at the clock source.
+proc path_instances {paths outputs_only} {
+  set instances [dict create]
+  foreach path_end $paths {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set data 0
     foreach point [get_property $path_end points] {
-      set pin  [get_property $point pin]
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      set pin [get_property $point pin]
+      if {!$data && [get_full_name $pin] ne $start} {
         continue
       }
-      set target [swap_target $inst 1]
-      if {$target eq ""} {
+      set data 1
+      if {$outputs_only && [get_property $pin direction] ne "output"} {
         continue
       }
-      replace_cell [$pin instance] $target
-      dict set swapped [$inst getName] 1
+      set instance [$pin instance]
+      if {[sta::sta_to_db_inst $instance] ne "NULL"} {
+        dict set instances [get_full_name $instance] $instance
+      }
     }
   }
-  incr swaps [dict size $swapped]
-  report_state "setup swap round $round, [dict size $swapped] cells faster"
-  if {[dict size $swapped] == 0} {
+  return [dict values $instances]
+}
+set setup_margin 5.0
+set swaps 0
+proc undo_swaps {changes} {
+  foreach {sta_inst cell} $changes {
+    replace_cell $sta_inst $cell
+  }
+}
+proc hold_slacks {} {
+  return [list [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
+}
+# 1 when hold at either corner fell below its slack before, or below zero
+# where it had been positive
+proc hold_worse {before} {
+  foreach now [hold_slacks] was $before {
+    if {$now < min($was, 0.0)} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set changes {}
+  set before [sta::worst_slack -corner slow -max]
+  set hold_before [hold_slacks]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+               -endpoint_path_count 4 -slack_max $setup_margin -sort_by_slack]
+  foreach sta_inst [path_instances $paths 0] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set target [swap_target $inst 1]
+    if {$target eq ""} {
+      continue
+    }
+    set old [slow_lib_cell [[$inst getMaster] getName]]
+    if {$old eq ""} {
+      continue
+    }
+    lappend changes $sta_inst $old
+    replace_cell $sta_inst $target
+  }
+  set count [expr {[llength $changes] / 2}]
+  if {[sta::worst_slack -corner slow -max] < $before || [hold_worse $hold_before]} {
+    undo_swaps $changes
+    report_state "setup swap round $round, $count swaps undone, since setup or hold got worse"
+    break
+  }
+  incr swaps $count
+  report_state "setup swap round $round, $count cells faster"
+  if {$count == 0} {
     break
   }
 }
@@ -110,36 +184,42 @@ for {set round 1} {$round <= 6} {incr round} {
 set hold_margin 3.0
 set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 for {set round 1} {$round <= 6} {incr round} {
-  set swapped [dict create]
+  set changes {}
+  set setup_before [sta::worst_slack -corner slow -max]
+  set hold_before [hold_slacks]
   foreach corner {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 400 \
-                        -endpoint_path_count 4 -slack_max $hold_margin -sort_by_slack] {
-      foreach point [get_property $path_end points] {
-        set pin  [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
-          continue
-        }
-        set target [swap_target $inst -1]
-        if {$target eq ""} {
-          continue
-        }
-        set old [get_lib_cells */[[$inst getMaster] getName]]
-        replace_cell [$pin instance] $target
-        if {[get_property $pin slack_max] < $setup_margin} {
-          replace_cell [$pin instance] [lindex $old 0]
-          continue
-        }
-        dict set swapped [$inst getName] 1
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 400 \
+                 -endpoint_path_count 4 -slack_max $hold_margin -sort_by_slack]
+    foreach sta_inst [path_instances $paths 1] {
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set target [swap_target $inst -1]
+      if {$target eq ""} {
+        continue
       }
+      set old [slow_lib_cell [[$inst getMaster] getName]]
+      if {$old eq ""} {
+        continue
+      }
+      replace_cell $sta_inst $target
+      set output [get_pins -of_objects $sta_inst -filter "direction == output"]
+      if {[llength $output] == 0 || [get_property [lindex $output 0] slack_max] < $setup_margin} {
+        replace_cell $sta_inst $old
+        continue
+      }
+      lappend changes $sta_inst $old
     }
   }
-  incr swaps [dict size $swapped]
-  report_state "hold swap round $round, [dict size $swapped] cells slower"
-  if {[dict size $swapped] == 0} {
+  set count [expr {[llength $changes] / 2}]
+  set hold_after [hold_slacks]
+  if {[lindex $hold_after 0] < [lindex $hold_before 0] || [lindex $hold_after 1] < [lindex $hold_before 1]
+      || [sta::worst_slack -corner slow -max] < min($setup_before, 0.0)} {
+    undo_swaps $changes
+    report_state "hold swap round $round, $count swaps undone, since hold or setup got worse"
+    break
+  }
+  incr swaps $count
+  report_state "hold swap round $round, $count cells slower"
+  if {$count == 0} {
     break
   }
 }
@@ -153,12 +233,25 @@ foreach net [slew_violator_nets] {
   }
   set inst [$driver getInst]
   set target [swap_target $inst 1]
+  set cells [get_cells -quiet [$inst getName]]
+  if {[llength $cells] != 1} {
+    utl::error FLW 941 "eco_swap.tcl: driver [$inst getName] of net $net not found in the timing network"
+  }
   if {$target ne ""} {
-    replace_cell [sta::db_inst_to_sta $inst] $target
+    replace_cell [lindex $cells 0] $target
     incr swaps
   }
 }
 report_state "slew swaps"
+
+# The swaps keep every pin, so the extraction should still hold. It is
+# read again and the state reported once more: a difference would mean
+# that the swaps had dropped parasitics, as they did on placement
+# estimates in a probe.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_3_fillcell.spef
+}
+report_state "extraction read again"
 set slew_nets [slew_violator_nets]
 utl::report "eco_swap.tcl: $swaps threshold swaps, [llength $moved_registers] port registers moved, [llength $slew_nets] nets still over the slew limit: [join $slew_nets " "]"
 
