@@ -18,14 +18,16 @@ macro set that it reads from the kit, and a check confirms that no netlist,
 macro list or GDS refers to it.
 
 Figures in these notes are measured on the routed databases and name their
-run. Top figures come from run top_route_2 (the routed top without ECO, whose
-sign-off output is build/signoff/hiz_top_noeco), and slice figures from run
-slice_route_2 (build/signoff/hiz_slice). The top of that run does not meet
-setup and hold, so its figures stand until a routed top signs off. Every
-timing, power and IR-drop figure that involves the SRAM rests on its
-typical-only model and is an estimate (section 6). The tables of pins, scan
-chains, slice and bank places, feedthrough stages and clock arrivals are
-printed from the databases by scripts/integration_figures.tcl.
+run. Top figures come from run top_route_11, the routed top after its
+threshold-swap ECO (sign-off output in build/signoff/hiz_top), and slice
+figures from run slice_route_4 (build/signoff/hiz_slice), which signs off. The
+top of top_route_11 does not meet hold at FF, clock slew, port register skew
+and max slew, so it is not signed off. The check of the hand-off views
+(section 7) was not run again on it and still names the earlier top run
+top_route_2. Every timing, power and IR-drop figure that involves the SRAM
+rests on its typical-only model and is an estimate (section 6). The tables of
+pins, scan chains, slice and bank places, feedthrough stages and clock
+arrivals are printed from the databases by scripts/integration_figures.tcl.
 
 2. Boundary of the block
 ========================
@@ -37,65 +39,73 @@ Every signal pin of hiz_top is listed in the following table, by edge, with
 its layer and the span of its pin centres along the edge. Coordinates are in
 um from the lower left corner of the block in R0, so a west or east pin is
 given by y and a north or south pin by x. The pins were read from the routed
-database (run top_route_2).
+database (run top_route_11).
 
-=====  ==================  ====  ==========  =================
-Edge   Pins                Dir   Layer       Span (um)
-=====  ==================  ====  ==========  =================
-West   rast0_valid         in    M4          y 142.956
-West   rast0_ready         out   M4          y 152.556
-West   rast0_data[159:0]   in    M4 77,      y 122.512-154.092
-                                 M6 83
-West   rast1_valid         in    M6          y 149.904
-West   rast1_ready         out   M6          y 149.776
-West   rast1_data[159:0]   in    M4 114,     y 113.196-150.032
-                                 M6 46
-West   ft_in[575:0]        in    M4 336,     y 113.168-171.276
-                                 M6 240
-East   ft_out[575:0]       out   M4 336,     y 113.168-171.276
-                                 M6 240
-North  rbe0_valid          in    M7          x 405.968
-North  rbe0_data[79:0]     in    M7          x 366.864-438.096
-North  rbe1_valid          in    M7          x 407.760
-North  rbe1_data[79:0]     in    M7          x 397.456-482.320
-North  rbe2_valid          in    M7          x 432.720
-North  rbe2_data[79:0]     in    M7          x 367.376-432.464
-North  rbe3_valid          in    M7          x 437.840
-North  rbe3_data[79:0]     in    M7          x 432.976-481.808
-South  clk                 in    M7          x 348.688
-South  reg_clk             in    M7          x 331.280
-South  rst_n               in    M7          x 330.768
-South  reg_rst_n           in    M7          x 331.024
-South  test_mode           in    M7          x 330.512
-South  scan_en             in    M7          x 183.760
-South  res0_valid          out   M7          x 313.104
-South  res0_ready          in    M7          x 312.848
-South  res0_data[47:0]     out   M7          x 294.032-310.800
-South  res1_valid          out   M7          x 367.632
-South  res1_ready          in    M7          x 367.120
-South  res1_data[47:0]     out   M7          x 358.864-377.680
-South  csr_req             in    M7          x 352.720
-South  csr_we              in    M7          x 331.536
-South  csr_addr[15:0]      in    M7          x 337.808-357.840
-South  csr_wdata[31:0]     in    M7          x 179.344-358.608
-South  csr_ack             out   M7          x 341.392
-South  csr_rdata[31:0]     out   M7          x 335.248-358.352
-South  scan_in, scan_out   in,   M7          x 86.096-91.472
-       [19:16], [3:0]      out
-South  scan_in, scan_out   in,   M7          x 261.136-266.576
-       [23:20], [7:4]      out
-South  scan_in, scan_out   in,   M7          x 438.032-443.472
-       [27:24], [11:8]     out
-South  scan_in, scan_out   in,   M7          x 612.752-618.320
-       [31:28], [15:12]    out
-South  scan_in[34:32]      in    M7          x 178.320-178.832
-South  scan_out[34:32]     out   M7          x 244.752-257.040
-South  scan_in[35]         in    M7          x 179.088
-South  scan_out[35]        out   M7          x 249.104
-=====  ==================  ====  ==========  =================
+=====  =================  ===  =======  =================
+Edge   Pins               Dir  Layer    Span (um)
+=====  =================  ===  =======  =================
+West   ft_in[575:0]       in   M4 308,  y 113.168-170.988
+                               M6 268
+West   rast0_data[159:0]  in   M4 78,   y 122.384-173.200
+                               M6 82
+West   rast0_ready        out  M6       y 123.792
+West   rast0_valid        in   M6       y 124.560
+West   rast1_data[159:0]  in   M4 44,   y 122.256-172.816
+                               M6 116
+West   rast1_ready        out  M6       y 172.944
+West   rast1_valid        in   M6       y 173.072
+East   ft_out[575:0]      out  M4 308,  y 113.168-170.988
+                               M6 268
+North  rbe0_data[79:0]    in   M7       x 213.072-395.920
+North  rbe0_valid         in   M7       x 397.200
+North  rbe1_data[79:0]    in   M7       x 188.688-367.888
+North  rbe1_valid         in   M7       x 400.272
+North  rbe2_data[79:0]    in   M7       x 259.664-401.040
+North  rbe2_valid         in   M7       x 401.296
+North  rbe3_data[79:0]    in   M7       x 238.480-404.688
+North  rbe3_valid         in   M7       x 402.832
+South  clk                in   M7       x 348.688
+South  csr_ack            out  M7       x 373.520
+South  csr_addr[15:0]     in   M7       x 374.288-388.752
+South  csr_rdata[31:0]    out  M7       x 367.376-389.008
+South  csr_req            in   M7       x 386.384
+South  csr_wdata[31:0]    in   M7       x 189.712-385.360
+South  csr_we             in   M7       x 331.280
+South  reg_clk            in   M7       x 331.024
+South  reg_rst_n          in   M7       x 330.768
+South  res0_data[47:0]    out  M7       x 275.344-297.936
+South  res0_ready         in   M7       x 366.864
+South  res0_valid         out  M7       x 367.120
+South  res1_data[47:0]    out  M7       x 389.264-406.480
+South  res1_ready         in   M7       x 391.824
+South  res1_valid         out  M7       x 394.128
+South  rst_n              in   M7       x 330.512
+South  scan_en            in   M7       x 194.064
+South  scan_in[3:0]       in   M7       x 86.096-87.632
+South  scan_in[7:4]       in   M7       x 264.272-265.296
+South  scan_in[11:8]      in   M7       x 438.288-439.568
+South  scan_in[15:12]     in   M7       x 612.752-618.320
+South  scan_in[19:16]     in   M7       x 86.352-87.888
+South  scan_in[23:20]     in   M7       x 261.136-264.528
+South  scan_in[27:24]     in   M7       x 438.032-439.824
+South  scan_in[31:28]     in   M7       x 613.264-617.040
+South  scan_in[34:32]     in   M7       x 188.688-189.200
+South  scan_in[35]        in   M7       x 189.456
+South  scan_out[3:0]      out  M7       x 88.400-89.424
+South  scan_out[7:4]      out  M7       x 261.392-265.808
+South  scan_out[11:8]     out  M7       x 440.080-443.472
+South  scan_out[15:12]    out  M7       x 616.272-618.064
+South  scan_out[19:16]    out  M7       x 88.144-91.472
+South  scan_out[23:20]    out  M7       x 261.904-266.576
+South  scan_out[27:24]    out  M7       x 440.336-442.960
+South  scan_out[31:28]    out  M7       x 616.016-617.296
+South  scan_out[34:32]    out  M7       x 245.520-253.456
+South  scan_out[35]       out  M7       x 245.008
+South  test_mode          in   M7       x 330.256
+=====  =================  ===  =======  =================
 
 The West, East, North and South edges carry 900, 576, 324 and 261 pins. The
-layer entry M4 77, M6 83 means that 77 bits of the bus are on M4 and 83 on M6.
+layer entry M4 78, M6 82 means that 78 bits of the bus are on M4 and 82 on M6.
 The scan pins of the slices of one column (slice k and slice k+4) stand
 together on the south edge within that column's span. The block has no supply
 pin in its database (section 4.1).
@@ -157,26 +167,31 @@ all of the top's registers of that clock at every corner. The slices'
 registers are not part of that mean. Sign-off requires every port register to
 arrive within 50 ps of the mean. The chip's tree must therefore deliver each
 clock to the registers of the neighbouring blocks later than to the pin of
-hiz_top by the latency in the following table, and the pin is balanced as a
-sink with that insertion delay. The figures are the sign-off clock check's
-port-register figures (run top_route_2).
+hiz_top by that mean arrival, and the pin is balanced as a sink with that
+insertion delay. The latency is 694.4 ps at SS, 515.1 ps at TT and 414.1 ps at
+FF for clk, and 211.9 ps, 154.7 ps and 123.8 ps for reg_clk. The arrivals were
+taken on the routed database with the sign-off parasitics (run top_route_11)
+and are given in the following table, where the last four columns give the
+count and the mean, earliest and latest arrival of the port registers.
 
-=========  ======  ===================  =============================  ===============
-Clock      Corner  Mean latency at      Largest deviation from mean    Port registers
-                   port registers
-=========  ======  ===================  =============================  ===============
-clk        SS      682.0 ps             47.9 ps                        2,352
-clk        TT      509.7 ps             38.4 ps                        2,352
-clk        FF      413.0 ps             33.6 ps                        2,352
-reg_clk    SS      223.7 ps             11.5 ps                        73
-reg_clk    TT      167.0 ps             8.8 ps                         73
-reg_clk    FF      136.3 ps             7.2 ps                         73
-=========  ======  ===================  =============================  ===============
+=======  ======  ===================  ==============  ========  ========  ========
+Clock    Corner  Mean, all registers  Port registers  Mean      Minimum   Maximum
+=======  ======  ===================  ==============  ========  ========  ========
+clk      SS      694.4 ps             2,350           691.0 ps  645.3 ps  751.0 ps
+clk      TT      515.1 ps             2,350           513.8 ps  480.9 ps  553.9 ps
+clk      FF      414.1 ps             2,350           414.0 ps  387.8 ps  446.7 ps
+reg_clk  SS      211.9 ps             74              211.4 ps  202.7 ps  219.8 ps
+reg_clk  TT      154.7 ps             74              154.1 ps  147.7 ps  160.1 ps
+reg_clk  FF      123.8 ps             74              123.3 ps  118.2 ps  128.2 ps
+=======  ======  ===================  ==============  ========  ========  ========
 
-The port-register spread is within the 50 ps limit on clk at every corner.
-Over all 7,218 clock pins the clk tree has 149 ps of skew at SS, and three
-register clock pins see 180.7 ps of slew at TT against the 60 ps limit (run
-top_route_2).
+The latest port register of clk arrives 56.6 ps after the mean at SS, so two
+of the 2,350 port registers miss the 50 ps limit there. At TT and FF the clk
+port registers are within the limit, by 38.8 ps and 32.6 ps at worst, and the
+reg_clk port registers are within 10 ps of their mean at every corner. Over
+all 7,218 clock pins the clk tree has 115.2 ps of skew at SS, and 61 register
+clock pins exceed the 60 ps slew limit at TT, the worst with 151.7 ps (run
+top_route_11).
 
 2.4 Resets and start-up
 -----------------------
@@ -224,25 +239,25 @@ The floorplan gives each stage a fence 12 um wide over the full height of the
 spine, centred at one quarter, one half and three quarters of the core width
 (x = 175.4, 348.7 and 522.0 um). A fence binds the stage's 576 flops and lets
 other cells share its area. Global placement did not hold the fences, and the
-routed top has the stages near the spine centre. Only 28 of the 1,728 stage
-flops stand inside their fence. The place of each stage in the routed
-database is given in the following table, as the centres of its 576 flops
-(run top_route_2).
+routed top draws the three stages together, with their flops at a mean x of
+367.2, 422.2 and 478.2 um. Only 74 of the 1,728 stage flops stand inside their
+fence. The place of each stage in the routed database is given in the
+following table, as the centres of its 576 flops (run top_route_11).
 
-=====  =========================  ===========  =================  ==========  =================
-Stage  Register                   Fence at x   Flops at x         Mean x      Flops at y
-=====  =========================  ===========  =================  ==========  =================
-1      stage_quarter_q            175.4 um     245.0-449.6 um     339.8 um    116.2-170.0 um
-2      stage_half_q               348.7 um     248.5-459.5 um     357.3 um    116.2-169.4 um
-3      ft_out (stage three        522.0 um     319.8-497.0 um     404.6 um    116.2-170.2 um
-       quarters)
-=====  =========================  ===========  =================  ==========  =================
+=====  =====================  =====  ===============  ===============  ===========  ===============  ========
+Stage  Register               Flops  Fence x (um)     Flops at x (um)  Mean x (um)  Flops at y (um)  In fence
+=====  =====================  =====  ===============  ===============  ===========  ===============  ========
+1      stage_quarter_q        576    169.446-181.446  256.527-509.139  367.160      116.505-169.425  0
+2      stage_half_q           576    342.732-354.732  325.809-523.287  422.171      116.235-169.695  33
+3      stage_three_quarter_q  576    516.018-528.018  377.703-527.553  478.219      116.235-169.695  41
+       (named after ft_out)
+=====  =====================  =====  ===============  ===============  ===========  ===============  ========
 
 The first stage is the input register of ft_in and the third the output
 register of ft_out, so the input and output budgets of 400 ps cover the wire
-from the pin to the stage. The third stage stands about 290 um from the east
-edge, and its output path to ft_out[235] misses setup at SS by 12.8 ps, the
-only output of the block that misses (run top_route_2).
+from the pin to the stage. The third stage stands about 220 um from the east
+edge on average. Every output of the block meets setup, and the worst output
+path, to ft_out[547], has 114.4 ps of slack at SS (run top_route_11).
 
 2.6 Scan
 --------
@@ -254,17 +269,25 @@ leaves (TOP_SCAN_RESTITCH), which keeps the chain's flops and ports. No lockup
 latch is placed. scan_out is tied to 0 in the RTL and scan_in is unused there.
 The chains are listed in the following table. The lengths were counted by
 tracing each chain from its scan_in pin to its scan_out pin in the final
-databases (runs top_route_2 and slice_route_2) and agree with the stitch
+databases (runs top_route_11 and slice_route_4) and agree with the stitch
 reports of the flows.
 
-================  ===============================  ========  =====================
-Scan port bits    Chain                            Clock     Scan flops
-================  ===============================  ========  =====================
-[4k+3:4k]         slice k (k = 0 to 7), chains     clk       1,013, 1,014, 1,013,
-                  0 to 3 of the slice                        1,013
-[32], [33], [34]  top                              clk       2,375 each
-[35]              top                              reg_clk   81
-================  ===============================  ========  =====================
+==============  ======================  =======  ==========  ==============
+Scan port bits  Chain                   Clock    Scan flops  scan_out gives
+==============  ======================  =======  ==========  ==============
+[4k+0]          chain 0 of slice k      clk      1,013       inverted
+                (u_slicek), k = 0 to 7
+[4k+1]          chain 1 of slice k      clk      1,014       as shifted in
+                (u_slicek), k = 0 to 7
+[4k+2]          chain 2 of slice k      clk      1,013       inverted
+                (u_slicek), k = 0 to 7
+[4k+3]          chain 3 of slice k      clk      1,013       inverted
+                (u_slicek), k = 0 to 7
+[32]            top                     clk      2,375       inverted
+[33]            top                     clk      2,375       inverted
+[34]            top                     clk      2,375       inverted
+[35]            top                     reg_clk  81          inverted
+==============  ======================  =======  ==========  ==============
 
 The block holds 39,630 scan flops, 4,053 in each slice and 7,206 in the top.
 The four flops of the top outside the chains are the asynchronous-clear
@@ -348,20 +371,20 @@ Bank  Instance in slice s               Row 0             Row 255
 
 In each slice the banks stand in one row along the edge away from the spine,
 in pairs that face a shared pin channel, as the following table shows in
-slice coordinates (run slice_route_2).
+slice coordinates (run slice_route_4).
 
-====  ===============  ===========  ==============
-Bank  x (um)           Orientation  Pins facing
-====  ===============  ===========  ==============
-0     0.000-16.720     MY           bank 1
-1     24.516-41.236    R0           bank 0
-2     41.256-57.976    MY           bank 3
-3     65.772-82.492    R0           bank 2
-4     82.512-99.232    MY           bank 5
-5     107.028-123.748  R0           bank 4
-6     123.768-140.488  MY           bank 7
-7     148.284-165.004  R0           bank 6
-====  ===============  ===========  ==============
+====  ===============  ============  ===========  ============
+Bank  x (um)           y (um)        Orientation  Pins facing
+====  ===============  ============  ===========  ============
+0     0.000-16.720     0.000-42.000  MY           east, bank 1
+1     24.516-41.236    0.000-42.000  R0           west, bank 0
+2     41.256-57.976    0.000-42.000  MY           east, bank 3
+3     65.772-82.492    0.000-42.000  R0           west, bank 2
+4     82.512-99.232    0.000-42.000  MY           east, bank 5
+5     107.028-123.748  0.000-42.000  R0           west, bank 4
+6     123.768-140.488  0.000-42.000  MY           east, bank 7
+7     148.284-165.004  0.000-42.000  R0           west, bank 6
+====  ===============  ============  ===========  ============
 
 Every bank spans y 0 to 42 um of the slice. The slices of the north row are
 placed in MX, which mirrors these places in y (section 5.1).
@@ -458,7 +481,7 @@ Tile (x, y)    Slice  Index  Bank  Row  Old     Word  Half
 --------------------
 
 The block has one supply domain, VDD and VSS, at the ASAP7 nominal 0.7 V. Its
-routed database has no supply port (run top_route_2), and the supply enters
+routed database has no supply port (run top_route_11), and the supply enters
 only through C4 bumps on the M9 straps. The grid is listed in the following
 table.
 
@@ -504,11 +527,11 @@ power comes from its model, so all figures are estimates.
 ==============================  =========  =================================================  ===============
 Part                            Power      Content                                            Run
 ==============================  =========  =================================================  ===============
-Top's own cells                 32.8 mW    internal 13.6 mW, switching 19.1 mW,               top_route_2
-                                           leakage 0.06 mW
-Each slice                      48.18 mW   of which 42.6 mW in its eight SRAM macros          slice_route_2
-Eight slices                    385.4 mW   eight times the slice's own figure                 top_route_2
-Block                           418.2 mW   about 0.60 A at 0.7 V                              top_route_2
+Top's own cells                 34.0 mW    internal 14.3 mW, switching 19.6 mW,               top_route_11
+                                           leakage 0.10 mW
+Each slice                      48.19 mW   of which 42.6 mW in its eight SRAM macros          slice_route_4
+Eight slices                    385.5 mW   eight times the slice's own figure                 top_route_11
+Block                           419.5 mW   about 0.60 A at 0.7 V                              top_route_11
 ==============================  =========  =================================================  ===============
 
 4.3 IR-drop share
@@ -524,10 +547,10 @@ package, are given in the following table.
 ================================  ==============  ==============  ===============================
 Item                              VDD             VSS             Source
 ================================  ==============  ==============  ===============================
-Slice                             0.31% (2.2 mV)  0.37% (2.6 mV)  run slice_route_2
-Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run top_route_2
-Sum of the levels                 1.58%           1.75%           scripts/ir_sum.py, top_route_2
-Left to the chip, of 3%           1.42% (9.9 mV)  1.25% (8.7 mV)  3% less the sum
+Slice                             0.36% (2.5 mV)  0.39% (2.7 mV)  run slice_route_4
+Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run top_route_11
+Sum of the levels                 1.63%           1.78%           scripts/ir_sum.py, top_route_11
+Left to the chip, of 3%           1.37% (9.6 mV)  1.22% (8.6 mV)  3% less the sum
 ================================  ==============  ==============  ===============================
 
 The drops rest on the SRAM power model and are estimates. The worst points
@@ -539,18 +562,22 @@ are over u_slice5 for VDD and over u_slice1 for VSS.
 5.1 Placement
 -------------
 
-hiz_slice measures 165.024 x 110.970 um (run slice_route_2). It is placed in
+hiz_slice measures 165.024 x 110.970 um (run slice_route_4). It is placed in
 R0 in the south row and in MX in the north row, so that its pins face the
-spine. The places are given in the following table (run top_route_2).
+spine. The places are given in the following table (run top_route_11).
 
-======================  ===========  ============================================
-Instances               Orientation  Lower left corners (um)
-======================  ===========  ============================================
-u_slice0 to u_slice3    R0           (2.160, 2.160), (177.984, 2.160),
-                                     (354.240, 2.160), (530.064, 2.160)
-u_slice4 to u_slice7    MX           (2.160, 173.340), (177.984, 173.340),
-                                     (354.240, 173.340), (530.064, 173.340)
-======================  ===========  ============================================
+========  ===========  ==================  ==================
+Instance  Orientation  Lower left (um)     Upper right (um)
+========  ===========  ==================  ==================
+u_slice0  R0           (2.160, 2.160)      (167.184, 113.130)
+u_slice1  R0           (177.984, 2.160)    (343.008, 113.130)
+u_slice2  R0           (354.240, 2.160)    (519.264, 113.130)
+u_slice3  R0           (530.064, 2.160)    (695.088, 113.130)
+u_slice4  MX           (2.160, 173.340)    (167.184, 284.310)
+u_slice5  MX           (177.984, 173.340)  (343.008, 284.310)
+u_slice6  MX           (354.240, 173.340)  (519.264, 284.310)
+u_slice7  MX           (530.064, 173.340)  (695.088, 284.310)
+========  ===========  ==================  ==================
 
 Its signal pins are on the spine edge only, on M3 and M5, with the clock pin
 on M5 at the centre of that edge. It has 63 VDD and 63 VSS pins on M6. It

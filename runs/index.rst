@@ -225,3 +225,23 @@ A dash means that the stage was not reached.
      - 0 router violations; 76 slew misses
      - 922 new, resized or moved cells
      - top_eco_8.rst
+   * - slice_route_4
+     - hiz_slice
+     - the slice rebuilt in an empty build folder on a new machine; GDS, full sign-off with --record (PASS)
+     - +4.8
+     - 0
+     - +25.5 SS, +10.4 FF
+     - 0 (global route)
+     - 0 router violations; drc passes
+     - 18,313 core, 231,665 um of wire
+     - slice_route_4.rst
+   * - top_route_11
+     - hiz_top
+     - rebuilt from synthesis in an empty build folder; shared clock copies, scan chains in leaf order, routed clean in 1 h 25 min, GDS, sign-off with --record before the ECO (OPEN), threshold-swap ECO, GDS, sign-off with --record (OPEN)
+     - -76.4 before the ECO, +6.4 after it
+     - 49 endpoints before the ECO, 0 after it
+     - +10.8 SS, +4.7 TT, -21.1 FF (20 endpoints) after the ECO
+     - 0 (global route)
+     - 0 router violations; drc passes; 12 slew and 61 clock slew misses
+     - 2,873 hold buffers from the tree on; 396 threshold swaps
+     - top_route_11.rst

@@ -85,11 +85,8 @@ proc swap_target {inst step} {
   return [slow_lib_cell $stem[lindex $::flavours $index]]
 }
 
-# The slow corner's cell of a name. The libraries are read by corner, and a
-# swap to another corner's cell (the first match of a plain search may be
-# the fast one) would time the instance with that corner's delays
-# everywhere, which a probe on top_route_11's global routes showed as hold
-# 23 ps worse at SS after every swap had been undone.
+# The slow corner's cell of a name. The libraries are read by corner, and
+# the first match of a plain search may be another corner's cell.
 proc slow_lib_cell {name} {
   foreach cell [get_lib_cells -quiet */$name] {
     if {[string match "*_SS_*/*" [get_full_name $cell]]} {
