@@ -115,5 +115,9 @@ expect_failure withdrawn_macro_gds \
 expect_failure bench_seeds \
   scripts/bench_seeds.sh no_such_test
 
+expect_failure integration_figures \
+  env INTEGRATION_DB="$slice_build/3_place.odb" INTEGRATION_SLICE_DB="$slice_build/3_place.odb" \
+  openroad -no_splash -exit -threads 2 scripts/integration_figures.tcl
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -12,110 +12,102 @@ register block and a 576-bit feedthrough, around eight hardened slices of
 banks, because the new SRAM release withdraws the 256x128 macro. The target is
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top, run top_route_8](runs/pictures/top_route_8.png)
+![Routed top, run top_route_11](runs/pictures/top_route_11.png)
 
 ## Status
 
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight cycles
-of reset (commit dabc91f). The slice (hiz_slice) was rebuilt from that RTL to
-GDS and passes the full sign-off run with `--record`: **SIGNOFF PASS** at the
-slice level (run slice_route_3). The last full sign-off run of the top
-(hiz_top) with `--record` gives **SIGNOFF OPEN**, not signed off (run
-top_route_8, flow at commit 0cb9319, on top_route_6's placement with the
-slice of slice_route_3, routed without an ECO): setup, hold, port register
-skew and 36 slew misses. The design as a whole is **not signed off**.
+of reset (commit dabc91f). On a new build machine both levels were rebuilt
+from the committed files in an empty build folder, one stage after another
+as `make signoff` runs them (not as one `make signoff` command, and the top
+with two fixes of its port register search made after its global route had
+stopped on them, runs/top_route_11):
 
-top_route_8 mends the tree builder's clock tree where top_route_6's
-sign-off extraction showed it wrong: the late branch at the die's west end
-gets a feed of its own from an earlier net, slice clock pins more than
-20 ps before the median of the eight get delay buffers, and far register
-clock pins get a copy of their driver in place of a buffer in series. The
-latest register came from 146 to 96 ps after the mean, the slice clock
-pins' spread from 94 to 47 ps, and no register clock pin breaks the clock
-slew limit any more. But the driver copies loaded the update router's
-gated trees, which came about 30 ps later, so setup fell from -61.4 ps to
--97.6 ps (into u_slice3 from the update router's return registers), hold
-at FF now misses on 403 endpoints inside those trees (-23.7 ps), and slew
-misses grew from 14 to 36 pins (runs/top_route_8). In the same session the
-scan chains were put in clock leaf order after the tree, which cut the
-hold buffers up to the end of the global route from 11,421 to 4,607
-(runs/top_grt_9, not routed), and an ECO on top_route_6's own extraction
-repaired it to +5.3 ps setup and +4.0 ps hold with 475 cells before its
-routing was stopped (runs/top_eco_6).
+- The slice (hiz_slice) passes the full sign-off run with `--record`:
+  **SIGNOFF PASS** at the slice level (run slice_route_4, which repeats
+  slice_route_3 to within a few hundredths of a ps).
+- The top (hiz_top), routed clean and finished with its threshold-swap ECO,
+  gives **SIGNOFF OPEN**, not signed off (run top_route_11, flow at commit
+  4882fcf): hold at FF misses by 21.1 ps on 20 endpoints, 61 register clock
+  pins exceed the clock slew limit, two port registers exceed the skew
+  limit by 6.6 ps, and 12 pins exceed the slew limit. Setup passes (+6.4 ps)
+  and so does every other check.
+
+The design as a whole is **not signed off**, and release 1.0 has not been
+named. The ECO on the routed top now swaps threshold flavours only, so no
+wire moves and its own extraction stays sign-off's (the placing ECO of
+top_eco_8 rerouted 6,650 nets and signed off at -142.4 ps setup against its own estimate of +5.1 ps). Sharing
+one copy of a far clock pin's driver and placing it beside the driver took
+the gated trees' lateness away, but the copies' pins now break the clock
+slew limit, where top_route_8's copies at the pins had not (runs/top_route_11,
+section 7).
 
 ## Targets
 
 The following table compares the targets with the figures measured so far.
-Slice figures come from the sign-off run of slice_route_3 (commit dabc91f),
-top setup and hold from the sign-off run of top_route_8 (flow at commit
-0cb9319, database without ECO); the other top rows name their runs. Paths
-through the SRAM model rest on its typical-only view and are estimates.
+Slice figures come from the sign-off run of slice_route_4, top figures from
+the sign-off run of top_route_11 after its ECO (flow at commit 4882fcf); the
+other rows name their runs. Paths through the SRAM model rest on its
+typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | bench, workload (RTL) |
 | Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
-| Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_3 |
-| Hold at SS and FF, slice | 0 ps | +25.6 ps at SS, +10.4 ps at FF | slice_route_3 |
-| Setup at SS, 5% OCV, top | 0 ps | -97.6 ps (65 endpoints); -61.4 ps in top_route_6, -31.0 ps in top_route_3 | top_route_8 |
-| Hold at SS and FF, top | 0 ps | -17.4 ps at SS, -23.7 ps at FF (403 endpoints); -20.9 and -29.4 ps (35 endpoints at FF) in top_route_6 | top_route_8 |
+| Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_4 |
+| Hold at SS and FF, slice | 0 ps | +25.5 ps at SS, +10.4 ps at FF | slice_route_4 |
+| Setup at SS, 5% OCV, top | 0 ps | +6.4 ps after the ECO (-76.4 ps on 49 endpoints before it); -97.6 ps in top_route_8 | top_route_11 |
+| Hold at SS and FF, top | 0 ps | +10.8 ps at SS, -21.1 ps at FF (20 endpoints); -17.4 and -23.7 ps (403 endpoints at FF) in top_route_8 | top_route_11 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
-| SLVT share of instances | at most 35% | slice 16.96%, top 6.26%, whole design 15.53% (52,589 of 338,701) | top_route_8, scripts/slvt_share.tcl |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_3, top_route_8, scripts/ir_sum.py |
+| SLVT share of instances | at most 35% | slice 16.96%, top 7.88%, whole design 15.91% (52,758 of 331,522) | top_route_11 after its ECO, scripts/slvt_share.tcl |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_4, top_route_11, scripts/ir_sum.py |
 | Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | own check on both levels |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | slice_route_3 |
-| Top cells of its own | about 17,000 | 20,614 synthesized, 30,862 placed, 45,317 routed | top_route_8 |
+| Top cells of its own | about 17,000 | 20,614 synthesized | top_route_11 |
 | Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1) | top_route_3 |
 
 ## Open items
 
-- The top's sign-off run fails (runs/top_route_8), and each miss stands in
-  `signoff/pending`. Setup misses by 97.6 ps on 65 endpoints, from the
-  update router's return registers into u_slice3 and u_slice7. Hold misses
-  by 17.4 ps at SS, 16.1 ps at TT and 23.7 ps at FF (403 endpoints at FF),
-  between registers of the update router's gated trees. Port register skew
-  reaches 93.4 ps at SS against 50 ps on 47 registers (3 at TT and FF), and
-  36 pins exceed the 0.32 ns slew limit at SS (place25794/A 0.411 ns). The
-  setup and hold misses follow from the far clock pins' driver copies,
-  which loaded the gated trees' upper nets (runs/top_route_8, section 7).
-  This is the fourth recorded attempt at the routed top since the slice
-  views changed (top_route_4 stalled in detailed routing, top_route_5,
-  top_route_6 and top_route_8 signed off OPEN). top_route_6 had the better
-  setup (-61.4 ps) and top_route_8 the better skew, clock slew and slice
-  clock balance.
-- The scan chains in clock leaf order (flow/top/scan_restitch.tcl,
-  TOP_SCAN_RESTITCH, off by default) were judged at global route only
-  (runs/top_grt_9): 4,607 hold buffers from the tree to the end of the
-  repair on global routes against 11,421, with the same slack there. No
-  lockup latch is placed.
+- The top's sign-off run fails (runs/top_route_11, after its ECO), and each
+  miss stands in `signoff/pending`. Hold at FF misses by 21.1 ps on 20
+  endpoints, scan and credit paths into registers on the fed late branch
+  at the die's west end, whose clock arrives 113 ps after the
+  distributor's gated port tree. 61 register clock pins exceed the 60 ps
+  clock slew limit at TT (151.7 ps worst), all on the 13 shared copies of
+  far clock pins' drivers, which the flow now places beside the driver
+  (top_route_8's copies at the pins passed). Port register skew reaches
+  56.6 ps at SS against 50 ps on 2 of 2,350 registers, both below a clock
+  gate of the update router. 12 pins exceed the 0.32 ns slew limit at SS
+  (place26851/A 0.365 ns). This is the fifth recorded attempt at the routed
+  top since the slice views changed (top_route_4 stalled in detailed
+  routing, top_route_5, top_route_6, top_route_8 and top_route_11 signed off
+  OPEN), and the first with setup met.
+- The ECO stage swaps threshold flavours only (`make top-eco`,
+  flow/top/eco_swap.tcl). It cannot add a hold buffer, and the placing ECO
+  (`make top-eco-place`) degrades the nets that it routes again
+  (runs/top_eco_8). Its hold swaps never lowered the hold of a path whose
+  cells are already of the slowest flavour or that starts at a slice.
+- The scan chains are put in clock leaf order after the tree
+  (flow/top/scan_restitch.tcl, on since top_route_11). No lockup latch is
+  placed.
 - Clock gate cloning before the tree (flow/top/clock_gates.tcl,
   TOP_GATE_CLONE_LIMIT, off by default) was judged at the tree only
   (runs/top_cts_7): it took register clock pins more than 50 ps from the
   mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
   estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
   not been globally routed.
-- No ECO of the routed top has been signed off. The ECO stage now routes only
-  the changed cells' nets and those of the cells within 0.5 um of them, and
-  tries again with the net of each pin that the router stops on (DRT-1231,
-  read from the try's log; `make top-eco`, `top-eco-route`). On its own
-  extraction, which read each top exactly as sign-off did, it repaired
-  top_route_6 to +5.3 ps setup and +4.0 ps hold with 475 cells (top_eco_6,
-  routing stopped to free the machine) and top_route_8 to +5.1 ps setup,
-  +4.0 ps hold and 4 slew misses with 922 cells (top_eco_8). top_eco_8's
-  first routing try stopped on a scan enable pin; its second routed the
-  6,650 open nets clean in about an hour of detailed routing (27,086
-  violations after the first pass, as many as a full route's, then faster
-  convergence). `make top-final` and sign-off have not run on that
-  database, so no ECO figure has reached sign-off. The stage cannot mend
-  port register skew.
-- Flat timing misses on top_route_8 (func SS setup -109.2 ps, hold
-  -22.0 ps; FF hold -23.6 ps; the same hold in shift mode). Its worst setup
-  path is the top's own (-97.6 ps in the top's sign-off with the slice
-  views, 11.6 ps worse flat), and its worst hold at SS runs from u_slice1's
-  outputs into the result merge's FIFOs, 4.6 ps worse than the top's worst
-  hold at SS with the views. On top_route_6 the two agreed within 2 ps.
+- The ECO's port register moves (TOP_ECO_PORT_MOVES) and the repair's on
+  the global routes have not moved a register in a routed build: on
+  top_route_11 every register more than 40 ps from the mean hung below a
+  clock gate.
+- Flat timing misses on top_route_11 after its ECO (func SS setup -5.4 ps
+  on 3 endpoints, FF hold -22.9 ps in both modes). Its worst setup path
+  ends inside u_slice3 on the update router's return bus, which the top's
+  sign-off with the slice views reads at +6.4 ps, so flat timing reads it
+  11.8 ps worse, and its FF hold is within 2 ps of the top's sign-off
+  (-21.1 ps).
 - top_route_4, at the stock placement density, did not finish detailed
   routing: the placer had gathered the units that talk to all eight slices
   in the spine's centre at 55 to 80% of each 10 um bin. Since top_route_5
@@ -125,15 +117,14 @@ through the SRAM model rest on its typical-only view and are estimates.
   reviewed (doc/design_review.rst, section 4) but its trunk is not built.
   The top's tree is the tree builder's, mended by three steps
   (specification, section 8.1), and still balances its flops against the
-  slices through about 15 delay buffers (731 ps mean arrival at SS). The
+  slices through about 15 delay buffers (694.4 ps mean arrival at SS in
+  top_route_11). The
   mending steps were reviewed on their own (doc/design_review.rst,
   section 5): of ten cases, one is fixed (no feed above a clock gate) and
-  the others are open, among them the driver copies' load (M9) that
-  top_route_8 showed. The top still runs the stock flow's stages with
+  the others are open or done in part, among them the driver copies'
+  load (M9). The top still runs the stock flow's stages with
   hooks, not stages of its own; its pins stand over the slices, and its
   feedthrough stages sit in the spine's centre, not at their fences.
-- The slice's insertion grew from 238 ps to 250 ps in slice_route_3, and
-  the top's tree was balanced against the old view.
 - The in-flight table never holds more than five valid entries
   (specification, section 4.3), so slots 6 and 7 and the full-table stall
   are never used. This is a known weakness of the design.
@@ -153,8 +144,10 @@ through the SRAM model rest on its typical-only view and are estimates.
   a read returns reset values, where the specification says that csr_ack
   is not given while rst_n is low. The testbench accepts both. The RTL is
   frozen and has not been changed.
-- The integration notes' figures come from runs top_route_2 and
-  slice_route_2, not from the latest runs.
+- The integration notes' figures come from top_route_11 and slice_route_4,
+  printed by scripts/integration_figures.tcl from the final databases and
+  read from their sign-off outputs, except the views' port timing check,
+  which names the run of the views that made it.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command ran on a sample of the slice's
@@ -167,12 +160,12 @@ through the SRAM model rest on its typical-only view and are estimates.
 `signoff run signoff/hiz_slice.toml --record` passes in full (28 checks,
 among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
 slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
-branches, mutants 90%). `signoff run signoff/hiz_top.toml --record` gives
-SIGNOFF OPEN, not signed off (run top_route_8), with 26 checks passed,
-among them gatesim, levels, goals, crossings, structure, drc (the deck on
-406 of the die's 2,030 windows), lvs, routing, ir, power, equiv, coverage
-and mutants, and slack, clocks and electrical open under their pending
-rows. The project's own scripts
+branches, mutants 90%; run slice_route_4). `signoff run
+signoff/hiz_top.toml --record` gives SIGNOFF OPEN, not signed off (run
+top_route_11 after its ECO), with 26 checks passed, among them gatesim,
+levels, goals, crossings, structure, drc (258 rules), lvs, routing, ir,
+power, equiv, coverage and mutants, and slack, clocks and electrical open
+under their pending rows. The project's own scripts
 cover what the command does not measure, and each is seen to fail on its
 bad input in `scripts/test_checks.sh`:
 
@@ -189,22 +182,22 @@ bad input in `scripts/test_checks.sh`:
 | `scripts/check_floorplan.tcl` | slice starting utilization, banks, pins, chains, routing layers |
 | `scripts/check_withdrawn_macro.sh` | no fakeram_256x128 in any netlist, LEF, macro list or GDS |
 | `scripts/read_views.tcl`, `read_netlist_views.tcl`, `read_gds_views.py` | each hand-off view read by its consumer, model port timing within 4 ps of the routed top |
+| `scripts/integration_figures.tcl` | the integration notes' pin, chain, slice, bank, feedthrough and clock arrival tables from the built top |
 
 `scripts/run_own_checks.sh` runs them all on the final builds. On the
-slice of slice_route_3 and the top of top_route_8, 11 of 12 parts pass:
-the sign-off outputs hold the final netlists, scan shift passes through
-all 4 slice chains and all 36 top chains, four-state simulation passes,
-the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.53%
-over the whole design, both floorplan checks and the channel check pass,
-and no file names the withdrawn macro. Flat timing fails with func SS
-setup -109.2 ps and hold -22.0 ps and FF hold -23.6 ps (see the open
-items). `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice netlist of
-slice_route_3 and 96 of 96 on the top netlist of top_route_8 (and of
-top_route_6). `make views` on the top of top_route_8 and
-the slice of slice_route_3 wrote 35 views in 12 minutes, every view read in
-its consumer, and the top's Liberty models matched the routed top's port
-timing at all three corners (8,176 port figures each, none over the 4 ps
-tolerance). These views are of a top that is not signed off.
+slice of slice_route_4 and the top of top_route_11 after its ECO, 11 of 12
+parts pass: the sign-off outputs hold the final netlists, scan shift
+passes through all 4 slice chains and all 36 top chains, four-state
+simulation passes, the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the
+SLVT share is 15.91% over the whole design, both floorplan checks and the
+channel check pass, and no file (201 of them) names the withdrawn macro.
+Flat timing fails with func SS setup -5.4 ps and FF hold -22.9 ps (see the
+open items). `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice
+netlist of slice_route_4 and 96 of 96 on the top netlist of top_route_11.
+`make views` on those builds wrote 35 views in 11 minutes, every view read
+in its consumer, and the top's Liberty models matched the routed top's
+port timing within the 4 ps tolerance at all three corners. These views
+are of a top that is not signed off.
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
