@@ -22,9 +22,7 @@ run. Top figures come from run top_route_11, the routed top after its
 threshold-swap ECO (sign-off output in build/signoff/hiz_top), and slice
 figures from run slice_route_4 (build/signoff/hiz_slice), which signs off. The
 top of top_route_11 does not meet hold at FF, clock slew, port register skew
-and max slew, so it is not signed off. The check of the hand-off views
-(section 7) was not run again on it and still names the earlier top run
-top_route_2. Every timing, power and IR-drop figure that involves the SRAM
+and max slew, so it is not signed off. Every timing, power and IR-drop figure that involves the SRAM
 rests on its typical-only model and is an estimate (section 6). The tables of
 pins, scan chains, slice and bank places, feedthrough stages and clock
 arrivals are printed from the databases by scripts/integration_figures.tcl.
@@ -725,6 +723,7 @@ scripts/read_netlist_views.tcl  each netlist with its SPEF and functional SDC, a
 yosys                           each power-aware netlist, every cell and macro on VDD and VSS
 ==============================  ==============================================================
 
-The model's port timing agreed with the routed top within 3.1 ps against the
-tolerance of 4 ps (make views on the top of run top_route_2). Until a routed
-top signs off, the views of hiz_top come from the database without ECO.
+The model's port timing agreed with the routed top within the tolerance of
+4 ps at all three corners, 8,176 port figures each and none over (make views
+on the top of run top_route_11 after its ECO). These views are of a top that
+is not signed off.

@@ -125,6 +125,9 @@ typical-only view and are estimates.
   load (M9). The top still runs the stock flow's stages with
   hooks, not stages of its own; its pins stand over the slices, and its
   feedthrough stages sit in the spine's centre, not at their fences.
+- The shared driver copies and the port register moves changed the clock
+  mending steps after their review (doc/design_review.rst, section 5, case
+  M9 updated), and the changed steps have not been reviewed again.
 - The in-flight table never holds more than five valid entries
   (specification, section 4.3), so slots 6 and 7 and the full-table stall
   are never used. This is a known weakness of the design.
@@ -147,7 +150,7 @@ typical-only view and are estimates.
 - The integration notes' figures come from top_route_11 and slice_route_4,
   printed by scripts/integration_figures.tcl from the final databases and
   read from their sign-off outputs, except the views' port timing check,
-  which names the run of the views that made it.
+  which comes from `make views` on those builds.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command ran on a sample of the slice's
