@@ -189,13 +189,18 @@ gatesim, equiv, ir, power and levels (the slice's PASS).
 ======================
 
 - Clock slew: the 61 register clock pins over the limit all hang on the
-  13 shared copies of the far clock pins' drivers (``grt_clock_*``), 12
-  to 35 um from their copy, read in an OpenROAD session with the flow's
-  SPEF of the top before the ECO (63 pins over 75 ps at SS, none on
-  another driver). The change that put each copy beside its driver
-  (commit 3c5bb30) caused them: top_route_8, whose copies stood at the
-  pins, passed clock slew. Why a short wire from a BUFx8 copy reaches 75
-  to 160 ps at SS was not read.
+  13 shared copies of the far clock pins' drivers (``grt_clock_*``), read
+  in OpenROAD sessions with the flow's SPEF of the top before the ECO (63
+  pins over 75 ps at SS, none on another driver) and with sign-off's SPEF
+  (the nets). Each copy stands
+  beside its driver, so the long wire that made its pins far now hangs on
+  the copy's output: ``grt_clock_4`` (BUFx8) at x = 291 um drives seven
+  registers at x = 386 to 390 um through 29.3 fF of wire, with 63.6 ps of
+  slew at its output and 115 ps at the pins at SS, and ``grt_clock_16``
+  (BUFx12f) drives one register 136 um away through 37.8 fF (159.5 ps at
+  the pin). The change that put
+  each copy beside its driver (commit 3c5bb30) caused them: top_route_8,
+  whose copies stood at the pins, passed clock slew.
 - Hold at FF: scan and credit paths into registers on the fed late
   branch at the die's west end (``clkbuf_leaf_1_clk_regs`` at 489.7 ps
   against 376.9 ps at the distributor's gated port tree), and from
@@ -210,9 +215,9 @@ gatesim, equiv, ir, power and levels (the slice's PASS).
 8. Next
 =======
 
-- Put each shared copy at the centre of its far pins again, or size it to
-  its wire, and read the copies' slews on the global routes before the
-  detailed route.
+- Put each shared copy at the centre of its far pins again, so that the
+  long wire is on its input, and read the copies' slews on the global
+  routes before the detailed route.
 - A hold-buffer ECO for the 20 FF endpoints, routed with the ECO's routing
   step (top_eco_8 routed 6,650 nets in about an hour).
 - Mend the gated trees' port registers through their gate's own tree.

@@ -37,11 +37,11 @@ stopped on them, runs/top_route_11):
 The design as a whole is **not signed off**, and release 1.0 has not been
 named. The ECO on the routed top now swaps threshold flavours only, so no
 wire moves and its own extraction stays sign-off's (the placing ECO of
-top_eco_8 rerouted 6,650 nets and signed off at -142.4 ps setup against its own estimate of +5.1 ps). Sharing
-one copy of a far clock pin's driver and placing it beside the driver took
-the gated trees' lateness away, but the copies' pins now break the clock
-slew limit, where top_route_8's copies at the pins had not (runs/top_route_11,
-section 7).
+top_eco_8 rerouted 6,650 nets and signed off at -142.4 ps setup against
+its own estimate of +5.1 ps). Sharing one copy of a far clock pin's driver
+among its far pins and placing it beside the driver left the long wire on
+the copy's output, so the copies' pins break the clock slew limit, where
+top_route_8's copies at the pins had not (runs/top_route_11, section 7).
 
 ## Targets
 
