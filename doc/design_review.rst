@@ -225,7 +225,9 @@ M9    A copy driving one register arrives earlier than    minor     Done in part
                                                                     logged, and port registers far from their       route repair's log
                                                                     mean move to a nearer leaf net after the
                                                                     copies. A gated tree's copies are not
-                                                                    checked again.
+                                                                    checked again. In top_route_11 the long
+                                                                    wire on each copy's output broke the
+                                                                    clock slew limit on 61 pins.
 M10   A feed from an earlier net shortens the common      minor     Open. The feed is taken from the latest net     sign-off setup and hold
       clock path, so common path credit falls (10 ps                that meets the window.                          with common path
       for 100 ps less shared path).                                                                                 removal
