@@ -131,7 +131,16 @@ export TOP_ECO_HALO_UM       ?= 0.5
 # TOP_ECO_PORT_MOVES is 1 (flow/top/grt_repair.tcl, flow/top/eco_swap.tcl;
 # sign-off's limit 50 ps)
 export TOP_PORT_SKEW_PS      ?= 40
+# Largest distance in um from a far clock pins' copy to the centre of its
+# pins (flow/top/repair_procs.tcl)
+export TOP_CLOCK_COPY_REACH  ?= 45
 export TOP_ECO_PORT_MOVES    ?= 0
+# Setup slack in ps to which the ECO's threshold swaps repair
+# (flow/top/eco_swap.tcl); flat timing read a path into a slice 11.8 ps
+# worse than the top with the slice views (top_route_11)
+export TOP_ECO_SETUP_MARGIN_PS ?= 15
+# Database that the ECO's extraction and swaps read (flow/top.mk)
+export TOP_ECO_DB            ?= 5_3_fillcell.odb
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5

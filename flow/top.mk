@@ -107,22 +107,48 @@ top-route:
 # stays as top-eco-place. TOP_ECO_REROUTE = all routes every signal net
 # again (about 2 h); changed routes only the changed cells' nets and their
 # neighbours', and the routing step is tried again, up to TOP_ECO_TRIES
-# times, with the net of each pin that the router stops on (DRT-1231). The
+# times, with the net of each pin that the router stops on (DRT-1231).
+# Nets whose wires on M1 to M3 pass within TOP_ECO_WIRE_HALO_UM of a
+# changed cell are routed again with them (flow/top/eco_route.tcl). The
 # stages rewrite 5_route.odb from the filled database, so they can run
 # again.
 TOP_ECO_REROUTE ?= changed
 TOP_ECO_HALO_UM ?= 0.5
+TOP_ECO_WIRE_HALO_UM ?= 0.5
 TOP_ECO_TRIES   ?= 8
 TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.odb \
-                     5_5_eco_placed.sdc 5_5_eco_cells.txt 5_5_eco_extra_pins.txt 5_5_eco_nets.txt)
-.PHONY: top-eco-route top-eco-place
+                     5_5_eco_placed.sdc 5_5_eco_cells.txt 5_5_eco_extra_pins.txt 5_5_eco_nets.txt \
+                     5_5_eco_hold_routed.odb)
+# Hold buffers then go in where the swaps leave hold at either corner
+# unmet (flow/top/eco_hold.tcl), to this margin, and top-eco-route routes
+# their nets; the routed result is extracted and swapped again.
+TOP_ECO_HOLD_MARGIN_PS ?= 5
+.PHONY: top-eco-route top-eco-place top-eco-hold
 top-eco:
 	rm -f $(TOP_ECO_FILES)
-	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_3_fillcell.odb \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
-	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_DB=5_3_fillcell.odb \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
 	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route; \
+	fi
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-hold
+
+top-eco-hold:
+	test -f $(TOP_RESULTS)/5_route.odb
+	test -f $(TOP_RESULTS)/5_3_fillcell.spef
+	rm -f $(addprefix $(TOP_RESULTS)/,5_5_eco_placed.odb 5_5_eco_cells.txt 5_5_eco_extra_pins.txt 5_5_eco_nets.txt)
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route && \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco_hold_routed.odb && \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_5_eco_hold_routed.odb \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_6_extract && \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_DB=5_5_eco_hold_routed.odb TOP_ECO_PORT_MOVES=0 \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap || exit 1; \
 	fi
 
 top-eco-place:
@@ -139,7 +165,7 @@ top-eco-place:
 top-eco-route:
 	test -f $(TOP_RESULTS)/5_5_eco_placed.odb
 	for try in $$(seq 1 $(TOP_ECO_TRIES)); do \
-	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) TOP_ECO_WIRE_HALO_UM=$(TOP_ECO_WIRE_HALO_UM) \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_5_eco_route_$$try.log | head -1); \
 	  test -n "$$pin" || exit 1; \

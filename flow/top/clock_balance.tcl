@@ -263,6 +263,18 @@ proc port_register_pins {clock} {
   return $pins
 }
 
+# Name of the clock gate that a clock net hangs below, or an empty string
+proc clock_balance_gate {net} {
+  set inst [clock_balance_driver $net]
+  while {$inst ne "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inst [clock_balance_driver [[lindex [clock_balance_terms $inst] 0] getNet]]
+  }
+  return ""
+}
+
 # 1 when a clock net hangs below a clock gate
 proc clock_balance_gated {net} {
   set inst [clock_balance_driver $net]
@@ -277,12 +289,14 @@ proc clock_balance_gated {net} {
 
 # Port registers whose clock arrives more than the target (ps) from the
 # mean of the clock's port registers are moved to a nearby leaf net of the
-# same clock, below no clock gate, whose registers arrive nearest that
-# mean, if it lies within the radius (um) of the register and takes out at
-# least 10 ps. A leaf net takes at most a third of its own registers'
-# count (four at least), since a probe on the global routes of
-# top_route_11 put 74 registers on one leaf net without a limit. A
-# register below a clock gate stays where it is. In
+# same clock below the same clock gate (or below none, as the register),
+# whose registers arrive nearest that mean, if it lies within the radius
+# (um) of the register and takes out at least 10 ps. A leaf net takes at
+# most a third of its own registers' count (four at least), since a probe
+# on the global routes of top_route_11 put 74 registers on one leaf net
+# without a limit. In top_route_11 the first form of this step kept every
+# register below a clock gate where it was, and sign-off read two of the
+# update router's gated return registers 56.6 ps after the mean. In
 # top_route_8's sign-off, the port registers of clk spread 93.4 ps from
 # their mean at SS, 47 of 2,348 beyond 50 ps, among them the distributor's
 # skid register at the die's west end on a copy of its leaf buffer; the
@@ -307,6 +321,7 @@ proc mend_port_skew {clock target radius} {
   array set leaf_count {}
   array set leaf_places {}
   array set leaf_added {}
+  array set leaf_gate {}
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
@@ -320,10 +335,10 @@ proc mend_port_skew {clock target radius} {
     set name [$net getName]
     if {![info exists leaf_sum($name)]} {
       set driver [clock_balance_driver $net]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-          || [clock_balance_gated $net]} {
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
       }
+      set leaf_gate($name) [clock_balance_gate $net]
       set leaf_sum($name) 0.0
       set leaf_count($name) 0
       set leaf_added($name) 0
@@ -345,17 +360,13 @@ proc mend_port_skew {clock target radius} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set old_net [$iterm getNet]
-    if {[clock_balance_gated $old_net]} {
-      utl::report [format "clock_balance.tcl: %s at %+.1f ps stays, below a clock gate" [get_full_name $pin] $error]
-      incr kept
-      continue
-    }
+    set gate [clock_balance_gate $old_net]
     lassign [$inst getLocation] x y
     set best ""
     set best_error [expr {abs($error) - 10.0}]
     foreach name [array names leaf_sum] {
       set leaf_error [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
-      if {abs($leaf_error) >= $best_error || $name eq [$old_net getName]
+      if {abs($leaf_error) >= $best_error || $name eq [$old_net getName] || $leaf_gate($name) ne $gate
           || $leaf_added($name) >= max(4, $leaf_count($name) / 3)} {
         continue
       }
@@ -369,8 +380,8 @@ proc mend_port_skew {clock target radius} {
       }
     }
     if {$best eq ""} {
-      utl::report [format "clock_balance.tcl: %s at %+.1f ps stays, no leaf net within %.0f um is nearer the mean" \
-                     [get_full_name $pin] $error $radius]
+      utl::report [format "clock_balance.tcl: %s at %+.1f ps stays, no leaf net within %.0f um %sis nearer the mean" \
+                     [get_full_name $pin] $error $radius [expr {$gate eq "" ? "" : "below $gate "}]]
       incr kept
       continue
     }

@@ -81,6 +81,99 @@ if {$::env(TOP_ECO_REROUTE) eq "all"} {
     }
   }
   utl::report "eco_route.tcl: [llength $changed] changed cells, [llength [lsort -unique $near]] cells within $::env(TOP_ECO_HALO_UM) um of them"
+
+  # Nets whose wires on M1 to M3 pass within TOP_ECO_WIRE_HALO_UM of a
+  # changed cell lose theirs too. In a try of the hold ECO on top_route_11
+  # (1,679 nets listed from the cells and their 0.5 um halo) the router
+  # stopped after 9 minutes with DRT-1231 on a scan enable pin of a
+  # register near a new buffer, whose net it had to move from there. On
+  # that try's 169 new cells this adds 1,479 nets at 0.5 um (3,788 on M1
+  # to M4 at 1 um).
+  set wire_halo [expr {int($::env(TOP_ECO_WIRE_HALO_UM) * $dbu)}]
+  set box_bucket [expr {5 * $dbu}]
+  array set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $wire_halo}]
+    set y0 [expr {[$box yMin] - $wire_halo}]
+    set x1 [expr {[$box xMax] + $wire_halo}]
+    set y1 [expr {[$box yMax] + $wire_halo}]
+    for {set i [expr {$x0 / $box_bucket}]} {$i <= $x1 / $box_bucket} {incr i} {
+      for {set j [expr {$y0 / $box_bucket}]} {$j <= $y1 / $box_bucket} {incr j} {
+        lappend boxes($i,$j) [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set low_layers {M1 M2 M3}
+  set listed [dict create]
+  foreach net $nets {
+    dict set listed [$net getName] 1
+  }
+  set crossing 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[dict exists $listed [$net getName]] || [$net isSpecial]
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer ni $low_layers} {
+        set last $point
+        continue
+      }
+      if {$last eq ""} {
+        set last $point
+      }
+      lassign $last ax ay
+      lassign $point bx by
+      set last $point
+      set sx0 [expr {min($ax, $bx)}]
+      set sy0 [expr {min($ay, $by)}]
+      set sx1 [expr {max($ax, $bx)}]
+      set sy1 [expr {max($ay, $by)}]
+      for {set i [expr {$sx0 / $box_bucket}]} {$i <= $sx1 / $box_bucket && !$hit} {incr i} {
+        for {set j [expr {$sy0 / $box_bucket}]} {$j <= $sy1 / $box_bucket && !$hit} {incr j} {
+          if {![info exists boxes($i,$j)]} {
+            continue
+          }
+          foreach box $boxes($i,$j) {
+            lassign $box x0 y0 x1 y1
+            if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend nets $net
+      incr crossing
+    }
+  }
+  utl::report "eco_route.tcl: $crossing more nets have wires on M1 to M3 within $::env(TOP_ECO_WIRE_HALO_UM) um of a changed cell"
 } else {
   utl::error FLW 921 "eco_route.tcl: TOP_ECO_REROUTE must be all or changed, not $::env(TOP_ECO_REROUTE)"
 }

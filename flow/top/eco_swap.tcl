@@ -15,8 +15,10 @@
 # Only the clock nets of moved port registers are routed again
 # (flow/top/eco_route.tcl, with no changed cell).
 
+# It reads the routed and filled database, or the one named by TOP_ECO_DB
+# (the hold ECO's routed database, flow/top.mk), and writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(TOP_ECO_DB) 5_route.sdc
 set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
@@ -122,7 +124,12 @@ proc path_instances {paths outputs_only} {
   }
   return [dict values $instances]
 }
-set setup_margin 5.0
+# The margin is TOP_ECO_SETUP_MARGIN_PS. At 5 ps, top_route_11's ECO left
+# the top at +6.4 ps setup on u_upd_router.g_return[1].data_q[65] to
+# u_slice3/upd1_data[65], and flat timing read the same path into the
+# slice's register at -5.4 ps, 11.8 ps worse than the slice's timing view
+# gives at its pin. The margin covers that difference.
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
 set swaps 0
 proc undo_swaps {changes} {
   foreach {sta_inst cell} $changes {

@@ -78,6 +78,7 @@ proc repair_round {round} {
     # one detailed route lay their new clock wires. The moves are made by
     # odb, so the routes and estimates are renewed as after the copies.
     lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 60.0] moved_registers rewired_nets
+    remove_idle_clock_copies
     global_route -end_incremental -resistance_aware
     estimate_parasitics -placement
     global_route -start_incremental

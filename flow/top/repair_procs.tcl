@@ -30,14 +30,22 @@ proc report_state {label} {
 # 30 ps later and the copies' registers 39 ps after the mean (setup
 # -97.6 ps, hold -23.7 ps at FF in sign-off).
 #
-# Now the far pins of one buffer share one copy of it, placed beside the
-# buffer, so that its input net takes one buffer input and no added wire;
-# the copy drives the long wires alone, which the original's other
-# registers then no longer carry. A buffer whose loads are all far keeps
-# them, since a copy beside it would be the same buffer. A pin behind any other driver (a clock
-# gate) keeps a buffer in series halfway to it. New cells are named with
-# the prefix and legalized by the caller. The count of new cells is
-# returned.
+# In top_route_11 the far pins of one buffer shared one copy of it placed
+# beside the buffer, so that its input net took one buffer input and no
+# added wire. The long wire then hung on the copy's output, on M4 and M5
+# at about 20 ohm/um: sign-off read 61 register clock pins over 60 ps at
+# TT, all on 13 such copies (grt_clock_4 drove seven registers 95 um away
+# through 29.3 fF, 115 ps at the pins at SS; grt_clock_16 one register
+# 136 um away, 159.5 ps). Now the copy stands on the line from the buffer
+# to the centre of its far pins, halfway or nearer the pins, so that at
+# most TOP_CLOCK_COPY_REACH um (45) are left between it and that centre:
+# the register pins see a short wire, and the input net carries the rest
+# of the distance, where the copy's single input takes the slow edge. A
+# buffer whose loads are all far keeps them, since its copy would carry
+# the same wire; far pins on both sides of it get a copy per side. A pin
+# behind any other driver (a clock gate) keeps a buffer in series halfway
+# to it. New cells are named with the prefix and
+# legalized by the caller. The count of new cells is returned.
 set ::far_clock_copies {}
 proc split_far_clock_pins {threshold distance prefix} {
   set fixes 0
@@ -58,9 +66,18 @@ proc split_far_clock_pins {threshold distance prefix} {
     if {!$far && [get_property $pin slew_max] < $threshold} {
       continue
     }
-    dict lappend groups [$source getName] $pin
+    # Far pins on the two sides of their buffer get a copy each: a probe on
+    # top_route_11's placement found the six far pins of one buffer (the
+    # update router's g_return[1] pin tree) with their centre on the
+    # buffer itself
+    dict lappend groups [list [$source getName] [expr {$sink_x < $source_x ? "west" : "east"}]] $pin
   }
-  dict for {source_name pins} $groups {
+  set far_count [dict create]
+  dict for {key pins} $groups {
+    dict incr far_count [lindex $key 0] [llength $pins]
+  }
+  dict for {key pins} $groups {
+    set source_name [lindex $key 0]
     set source [$block findInst $source_name]
     lassign [$source getLocation] source_x source_y
     set master [$source getMaster]
@@ -68,9 +85,12 @@ proc split_far_clock_pins {threshold distance prefix} {
     foreach iterm [[[$source findITerm Y] getNet] getITerms] {
       incr loads [$iterm isInputSignal]
     }
-    if {[string match BUF* [$master getName]] && $loads == [llength $pins]} {
-      # A copy beside the buffer of all its loads would be the buffer again
-      utl::report "repair_procs.tcl: $source_name keeps its [llength $pins] far pins, which are all its loads"
+    if {[string match BUF* [$master getName]] && $loads == [dict get $far_count $source_name]
+        && ![dict exists $far_count keeps,$source_name]} {
+      # A buffer whose loads are all far keeps those of one side, so that
+      # it is never left without a load
+      dict set far_count keeps,$source_name 1
+      utl::report "repair_procs.tcl: $source_name keeps its [llength $pins] far pins, since all its loads are far"
     } elseif {[string match BUF* [$master getName]]} {
       set name ${prefix}_[incr fixes]
       set copy [odb::dbInst_create $block $master $name]
@@ -83,10 +103,28 @@ proc split_far_clock_pins {threshold distance prefix} {
         $iterm disconnect
         $iterm connect $copy_net
       }
-      $copy setLocation $source_x $source_y
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+      }
+      set centre_x [expr {$sum_x / [llength $pins]}]
+      set centre_y [expr {$sum_y / [llength $pins]}]
+      set length [expr {hypot($centre_x - $source_x, $centre_y - $source_y)}]
+      set share 0.0
+      if {$length > 0} {
+        set share [expr {max(0.5, 1.0 - $::env(TOP_CLOCK_COPY_REACH) * $dbu / $length)}]
+      }
+      set copy_x [expr {int($source_x + $share * ($centre_x - $source_x))}]
+      set copy_y [expr {int($source_y + $share * ($centre_y - $source_y))}]
+      $copy setLocation $copy_x $copy_y
       $copy setPlacementStatus PLACED
       lappend ::far_clock_copies $name $source_name
-      utl::report "repair_procs.tcl: copy $name of $source_name beside it for [llength $pins] pins: [join [lmap pin $pins {get_full_name $pin}] " "]"
+      utl::report [format "repair_procs.tcl: copy %s of %s at (%.1f, %.1f) um, %.0f%% of the %.1f um to its pins' centre, for %d pins: %s" \
+        $name $source_name [expr {$copy_x / double($dbu)}] [expr {$copy_y / double($dbu)}] \
+        [expr {100.0 * $share}] [expr {$length / $dbu}] [llength $pins] [join [lmap pin $pins {get_full_name $pin}] " "]]
     } else {
       foreach pin $pins {
         set name ${prefix}_[incr fixes]
@@ -102,6 +140,35 @@ proc split_far_clock_pins {threshold distance prefix} {
     }
   }
   return $fixes
+}
+
+# Copies made by split_far_clock_pins whose registers have all been moved
+# to other leaf nets (mend_port_skew in flow/top/clock_balance.tcl) are
+# removed with their nets: in top_route_12's first repair on the global
+# routes the three registers of grt_clock_13 moved to its sibling copy and
+# left it without a load. The count of removed copies is returned.
+proc remove_idle_clock_copies {} {
+  set block [ord::get_db_block]
+  set kept {}
+  set removed 0
+  foreach {copy_name source_name} $::far_clock_copies {
+    set copy [$block findInst $copy_name]
+    set net [[$copy findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 0} {
+      lappend kept $copy_name $source_name
+      continue
+    }
+    utl::report "repair_procs.tcl: copy $copy_name of $source_name has no load left and is removed"
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set ::far_clock_copies $kept
+  return $removed
 }
 
 # Clock arrivals at SS of the registers on each copy made by
