@@ -232,3 +232,64 @@ M10   A feed from an earlier net shortens the common      minor     Open. The fe
       clock path, so common path credit falls (10 ps                that meets the window.                          with common path
       for 100 ps less shared path).                                                                                 removal
 ====  ==================================================  ========  ==============================================  ======================
+
+6. Second clock mending review
+==============================
+
+The clock tree section was reviewed again from the requirements and that
+section alone once the mending steps had changed for top_route_12 (copies
+placed toward their pins and one for each side, port register moves below
+the same clock gate, removal of idle copies, and the ECO's hold and slew
+buffers). The reviewer ran nothing, and every figure marked as an estimate
+in the cases was worked out by hand. The cases and their state are listed in
+the following table.
+
+====  ==================================================  ========  ==============================================  ======================
+Case  Failing case                                        Severity  Fix                                             Covered by
+====  ==================================================  ========  ==============================================  ======================
+R1    No step sets the port registers' absolute arrival:  serious   Answered in part. The port budgets count from   sign-off slack on the
+      at the built 731 ps the result ports would miss               the mean arrival of each clock's port           port paths, the
+      their 500 ps budget by about 383 ps and the input             registers (Integration Notes, section 2.3), so  integration notes'
+      ports' hold by about 320 ps (estimates).                      the arrival sets the latency that the chip's    latency table
+                                                                    tree matches and is not a miss at the ports.
+                                                                    The plan's 365 ps ceiling stays unmet until
+                                                                    the trunk is built (case M1).
+R2    A gated port register may move to an ungated leaf   serious   Done. The step's wording was unclear. The step  sign-off equiv and
+      and then load every cycle.                                    compares the gate above each leaf with the      gatesim
+                                                                    register's own and moves a gated register only
+                                                                    below the same gate, an ungated one only to an
+                                                                    ungated leaf.
+R3    A trigger at 40 ps either side of the mean leaves   serious   Answered in part. Sign-off limits each port     sign-off port register
+      80 ps between the earliest and the latest port                register's distance from the mean (50 ps), so   skew at SS, TT and FF
+      register; a move that gains 10 ps may still leave             the trigger keeps 10 ps for the estimate's
+      a register outside; each move shifts the mean.                error. A register with no nearer leaf stays
+                                                                    and is logged; no window check stops the flow.
+R4    Nothing ties the top's registers to the slice       serious   Open (cases M2 and M4). The slice pins are      flat timing, sign-off
+      registers: about 160 ps between them (estimate)               balanced among themselves only.                 hold at FF, top hold
+      costs setup on the spine's broadcast and hold on                                                              buffer count
+      slice-to-top paths.
+R5    The restitch comes before the copies, and the port  serious   Open in part. The flow's constraints leave      sign-off hold in shift
+      register moves change the chains' leaves; no                  scan_en free, so the repairs and the ECO's      mode, scan shift
+      lockup latch; shift-mode hold is not named in the             hold buffers take the shift paths with the      simulation
+      ECO.                                                          functional ones. No lockup latch is placed.
+R6    The moves and the removal of idle copies undo the   serious   Open in part. The copies' arrivals are logged   sign-off clock slew at
+      copies' balance and load leaf nets by up to a                 after the moves; no loop measures the slew and  TT, sign-off port
+      third more, and nothing measures again; a leaf can            skew rules again or stops the flow.             register skew
+      reach about 65 ps at TT (estimate).
+R7    The copy trigger is 75 ps at SS on the global       serious   Open (case M8). The trigger stays at 75 ps at   sign-off clock slew at
+      routes, where the limit is 60 ps at TT on the                 SS; a copy leaves at most 45 um of wire to its  TT
+      extraction, and no later step repairs a clock pin.            pins' centre.
+R8    The ECO's faster swaps have no SLVT cap, and its    serious   Done in part. Every swap round that makes hold  own SLVT share check,
+      last swap pass can reopen hold after the hold                 at either corner or setup worse is undone, so   sign-off hold at FF
+      buffers.                                                      the last pass cannot lower hold. The SLVT
+                                                                    share is checked by an own script (at most
+                                                                    35%), not capped in the ECO.
+R9    All steps measure at SS; wire-heavy and buffer-     minor     Open (case M7).                                 sign-off port register
+      heavy branches matched at SS drift apart at FF by                                                             skew and hold at FF
+      about 25 to 30 ps (estimate).
+R10   A copy's place on the line to its pins may lie      minor     Open in part. The copies are legalized by the   sign-off clock slew at
+      over a slice and move in legalization; a pin                  detailed placer, and their places before it     TT and skew
+      behind a clock gate gets a series buffer with a               are logged. A buffer whose loads are all far
+      stage of delay; an all-far buffer keeps one side's            keeps one side's loads.
+      far loads.
+====  ==================================================  ========  ==============================================  ======================

@@ -617,23 +617,46 @@ latch is placed between the two flops. Shift-mode hold then needs buffers
 only where a chain crosses within one branch.
 
 The trunk above is not built yet. The top's tree is the tree builder's,
-mended in three steps (flow/top/clock_balance.tcl and
-flow/top/repair_procs.tcl, first run in top_route_8):
+mended in the following steps (flow/top/clock_balance.tcl and
+flow/top/repair_procs.tcl, first run in top_route_8, in this form since
+top_route_12), and finished by the ECO on the routed top:
 
 - After the tree, each topmost branch whose registers arrive on their mean
   more than 50 ps after the mean of the clk registers gets a BUFx12f feed
   of its own from an earlier net of the same tree, beside the ancestor
-  whose output arrival takes out most of the lateness. The tree stage's
-  estimate, with the clock wires at M5's resistance, reads each register's
-  arrival relative to the mean within 2.9 ps of sign-off's extraction at
-  the median (top_route_6).
+  whose output arrival takes out most of the lateness. A feed is never
+  taken from above a clock gate. The tree stage's estimate, with the clock
+  wires at M5's resistance, reads each register's arrival relative to the
+  mean within 2.9 ps of sign-off's extraction at the median (top_route_6).
+- After the tree, the scan chains are stitched again in clock leaf order.
 - On the global routes, every slice clock pin more than 20 ps before the
   median of the eight gets delay buffers beside it until it is within
   20 ps.
-- On the global routes, a register clock pin more than 45 um from its
-  driver, or over 75 ps of slew at SS, gets a copy of its driving buffer
-  beside it, fed from the driver's input net, so that it arrives with the
-  driver's other registers.
+- On the global routes, the register clock pins of one buffer that lie
+  more than 45 um from it, or have over 75 ps of slew at SS, share one copy
+  of that buffer for each side (west or east) of it, fed from the buffer's
+  input net. The copy stands on the line from the buffer to the centre of
+  its pins, at least halfway and at most 45 um short of that centre, so
+  that the register pins see a short wire and the copy's single input takes
+  the rest. A buffer whose loads are all far keeps those of one side. A pin
+  behind a clock gate gets a buffer in series halfway to it.
+- On the global routes, a port register of clk whose arrival lies more than
+  40 ps from the mean of the port registers joins a leaf net within 60 um
+  whose registers arrive nearer that mean by at least 10 ps. A register
+  below a clock gate moves only to a leaf net below the same gate, and a
+  register below none only to a leaf net below none. A leaf net takes at
+  most a third of its own count (at least four). A copy left without a
+  register is removed.
+- On the routed top, the ECO first swaps the flavours of clock cells that
+  serve only port registers more than 40 ps after the port registers' mean
+  (all registers below them more than 20 ps late) to a faster one, and
+  those that serve only early ones to a slower one, up to three rounds;
+  cells above a slice clock pin keep theirs. It then swaps the flavours of
+  logic cells for setup (to 15 ps of slack), hold and slew, inserts hold
+  buffers (to 5 ps, with the slices' clock-to-output arcs at an early
+  derate of 0.91) and buffers for slew where they still miss, routes the
+  changed nets again and swaps once more on a new extraction. A swap keeps
+  the cell's layout, so no clock wire moves in the ECO.
 
 Scan is added by the project's scan script, which swaps flops for SDFH cells and
 stitches chains by location. The chains are listed in the following table.

@@ -63,7 +63,8 @@ if {$::env(TOP_ECO_PORT_MOVES)} {
 # ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
-# Flavours from slow to fast. Clock tree cells and clock gates keep theirs;
+# Flavours from slow to fast. Clock tree cells and clock gates keep theirs
+# here (the port register skew step below swaps clock cells of its own);
 # registers take part. Slacks and margins are in the libraries' ps.
 set flavours {_R _L _SL}
 proc swap_target {inst step} {
@@ -97,6 +98,15 @@ proc slow_lib_cell {name} {
   }
   return ""
 }
+
+# Port register skew: the clock cells that serve only late port registers
+# move to a faster flavour and those that serve only early ones to a slower
+# one (flow/top/clock_flavours.tcl). On top_route_12's routed top this took
+# the spread of the clk port registers at SS from 53.1 to 38.2 ps with 54
+# swaps in a probe, before the setup and hold swaps below.
+source [file join [file dirname [info script]] clock_flavours.tcl]
+set clock_swaps [mend_port_skew_flavours clk $::env(TOP_PORT_SKEW_PS) 20.0 3]
+report_state "$clock_swaps clock cell swaps for port register skew"
 
 # Setup: cells on paths at SS that miss by more than minus the margin move
 # one step faster, a few rounds over. The path ends are read in full before
@@ -257,7 +267,7 @@ foreach corner {slow fast} {
 }
 report_state "extraction read again"
 set slew_nets [slew_violator_nets]
-utl::report "eco_swap.tcl: $swaps threshold swaps, [llength $moved_registers] port registers moved, [llength $slew_nets] nets still over the slew limit: [join $slew_nets " "]"
+utl::report "eco_swap.tcl: $swaps threshold swaps and $clock_swaps of clock cells, [llength $moved_registers] port registers moved, [llength $slew_nets] nets still over the slew limit: [join $slew_nets " "]"
 
 # ----------------------------------------------------------------------------
 # Database
