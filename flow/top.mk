@@ -160,16 +160,17 @@ top-eco-place:
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route; \
 	fi
 
-# The ECO's routing, tried again with the net of each pin that the router
-# stops on (DRT-1231), read from the try's log
+# The ECO's routing, tried again with the nets of all pins that the router
+# stops on (DRT-1231), read from the try's log: the first try of
+# top_route_12's hold ECO stopped on three pins at once
 top-eco-route:
 	test -f $(TOP_RESULTS)/5_5_eco_placed.odb
 	for try in $$(seq 1 $(TOP_ECO_TRIES)); do \
 	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HALO_UM=$(TOP_ECO_HALO_UM) TOP_ECO_WIRE_HALO_UM=$(TOP_ECO_WIRE_HALO_UM) \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_5_eco_route_$$try.log | head -1); \
-	  test -n "$$pin" || exit 1; \
-	  echo "$$pin" >> $(TOP_RESULTS)/5_5_eco_extra_pins.txt; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_5_eco_route_$$try.log | sort -u); \
+	  test -n "$$pins" || exit 1; \
+	  echo "$$pins" >> $(TOP_RESULTS)/5_5_eco_extra_pins.txt; \
 	done; \
 	echo "top-eco-route: routing stopped on a pin without access point $(TOP_ECO_TRIES) times"; exit 1
 
