@@ -245,3 +245,13 @@ A dash means that the stage was not reached.
      - 0 router violations; drc passes; 12 slew and 61 clock slew misses
      - 2,873 hold buffers from the tree on; 396 threshold swaps
      - top_route_11.rst
+   * - top_route_12
+     - hiz_top
+     - top_route_11's tree and global route; far clock copies toward their pins, one per side, port register moves below the same gate, ECO setup margin 15 ps; routed clean in 1 h 15 min; hold and slew ECO's routing stopped twice with DRT-1231; threshold swaps with 54 clock cell swaps for port register skew, GDS, sign-off with --record (FAIL on a stale pending row; slack and electrical open)
+     - +12.9
+     - 0
+     - -4.3 SS, -3.3 TT, -4.1 FF (1 endpoint)
+     - 0 (global route)
+     - 0 router violations; drc passes; 14 slew misses, clock slew and port register skew pass
+     - 2,896 hold buffers from the tree on; 512 threshold swaps and 54 of clock cells
+     - top_route_12.rst

@@ -12,43 +12,43 @@ register block and a 576-bit feedthrough, around eight hardened slices of
 banks, because the new SRAM release withdraws the 256x128 macro. The target is
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top, run top_route_11](runs/pictures/top_route_11.png)
+![Routed top, run top_route_12](runs/pictures/top_route_12.png)
 
 ## Status
 
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight cycles
-of reset (commit dabc91f). On a new build machine both levels were rebuilt
-from the committed files in an empty build folder, one stage after another
-as `make signoff` runs them (not as one `make signoff` command, and the top
-with two fixes of its port register search made after its global route had
-stopped on them, runs/top_route_11):
+of reset (commit dabc91f). Both levels were last rebuilt from the committed
+files in an empty build folder in session runs stage by stage (not as one
+`make signoff` command); the top's latest run, top_route_12, took that
+build's synthesis, placement, tree and global route and ran the repair on
+the global routes, the detailed route and the ECO again with the fixes of
+its record:
 
 - The slice (hiz_slice) passes the full sign-off run with `--record`:
-  **SIGNOFF PASS** at the slice level (run slice_route_4, which repeats
-  slice_route_3 to within a few hundredths of a ps).
-- The top (hiz_top), routed clean and finished with its threshold-swap ECO,
-  gives **SIGNOFF OPEN**, not signed off (run top_route_11, flow at commit
-  4882fcf): hold at FF misses by 21.1 ps on 20 endpoints, 61 register clock
-  pins exceed the clock slew limit, two port registers exceed the skew
-  limit by 6.6 ps, and 12 pins exceed the slew limit. Setup passes (+6.4 ps)
-  and so does every other check.
+  **SIGNOFF PASS** at the slice level (run slice_route_4).
+- The top (hiz_top), routed clean and finished with its threshold-swap ECO
+  (run top_route_12, flow at commit 3a2f6d7), is **not signed off**: its
+  sign-off run gave SIGNOFF FAIL, where every item but three classes
+  passes. Hold misses by 4.3 ps at SS (3.3 ps at TT, 4.1 ps at FF) on one
+  endpoint, an input port path, and 14 pins exceed the slew limit at SS.
+  The clock class failed only on its own pending row, which had become
+  stale: clock slew (43.9 ps at TT against 60 ps) and port register skew
+  (38.3 ps at SS against 50 ps) now pass, and the row is removed. Setup
+  passes (+12.9 ps) and so does every other check.
 
 The design as a whole is **not signed off**, and release 1.0 has not been
-named. The ECO on the routed top now swaps threshold flavours only, so no
-wire moves and its own extraction stays sign-off's (the placing ECO of
-top_eco_8 rerouted 6,650 nets and signed off at -142.4 ps setup against
-its own estimate of +5.1 ps). Sharing one copy of a far clock pin's driver
-among its far pins and placing it beside the driver left the long wire on
-the copy's output, so the copies' pins break the clock slew limit, where
-top_route_8's copies at the pins had not (runs/top_route_11, section 7).
+named. The ECO's hold and slew buffers (flow/top/eco_hold.tcl) are written
+and ran on top_route_12, but the routing of their nets stopped twice with
+DRT-1231, so the signed-off top carries the swaps alone (runs/top_route_12,
+section 4).
 
 ## Targets
 
 The following table compares the targets with the figures measured so far.
 Slice figures come from the sign-off run of slice_route_4, top figures from
-the sign-off run of top_route_11 after its ECO (flow at commit 4882fcf); the
-other rows name their runs. Paths through the SRAM model rest on its
+the sign-off run of top_route_12 after its threshold-swap ECO (flow at commit
+3a2f6d7); the other rows name their runs. Paths through the SRAM model rest on its
 typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -57,12 +57,12 @@ typical-only view and are estimates.
 | Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
 | Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_4 |
 | Hold at SS and FF, slice | 0 ps | +25.5 ps at SS, +10.4 ps at FF | slice_route_4 |
-| Setup at SS, 5% OCV, top | 0 ps | +6.4 ps after the ECO (-76.4 ps on 49 endpoints before it); -97.6 ps in top_route_8 | top_route_11 |
-| Hold at SS and FF, top | 0 ps | +10.8 ps at SS, -21.1 ps at FF (20 endpoints); -17.4 and -23.7 ps (403 endpoints at FF) in top_route_8 | top_route_11 |
+| Setup at SS, 5% OCV, top | 0 ps | +12.9 ps after the ECO (-63.9 ps in the ECO's own extraction before it); +6.4 ps in top_route_11 | top_route_12 |
+| Hold at SS and FF, top | 0 ps | -4.3 ps at SS, -4.1 ps at FF (1 endpoint); +10.8 and -21.1 ps (20 endpoints at FF) in top_route_11 | top_route_12 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
-| SLVT share of instances | at most 35% | slice 16.96%, top 7.88%, whole design 15.91% (52,758 of 331,522) | top_route_11 after its ECO, scripts/slvt_share.tcl |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_4, top_route_11, scripts/ir_sum.py |
+| SLVT share of instances | at most 35% | slice 16.96%, top 8.40%, whole design 15.97% (52,960 of 331,568) | top_route_12 after its ECO, scripts/slvt_share.tcl |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_4, top_route_12, scripts/ir_sum.py |
 | Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | own check on both levels |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | slice_route_3 |
 | Top cells of its own | about 17,000 | 20,614 synthesized | top_route_11 |
@@ -70,25 +70,27 @@ typical-only view and are estimates.
 
 ## Open items
 
-- The top's sign-off run fails (runs/top_route_11, after its ECO), and each
-  miss stands in `signoff/pending`. Hold at FF misses by 21.1 ps on 20
-  endpoints, scan and credit paths into registers on the fed late branch
-  at the die's west end, whose clock arrives 113 ps after the
-  distributor's gated port tree. 61 register clock pins exceed the 60 ps
-  clock slew limit at TT (151.7 ps worst), all on the 13 shared copies of
-  far clock pins' drivers, which the flow now places beside the driver
-  (top_route_8's copies at the pins passed). Port register skew reaches
-  56.6 ps at SS against 50 ps on 2 of 2,350 registers, both below a clock
-  gate of the update router. 12 pins exceed the 0.32 ns slew limit at SS
-  (place26851/A 0.365 ns). This is the fifth recorded attempt at the routed
-  top since the slice views changed (top_route_4 stalled in detailed
-  routing, top_route_5, top_route_6, top_route_8 and top_route_11 signed off
-  OPEN), and the first with setup met.
-- The ECO stage swaps threshold flavours only (`make top-eco`,
-  flow/top/eco_swap.tcl). It cannot add a hold buffer, and the placing ECO
-  (`make top-eco-place`) degrades the nets that it routes again
-  (runs/top_eco_8). Its hold swaps never lowered the hold of a path whose
-  cells are already of the slowest flavour or that starts at a slice.
+- The top's sign-off run fails (runs/top_route_12, after its
+  threshold-swap ECO), and each miss stands in `signoff/pending`. Hold
+  misses by 4.3 ps at SS, 3.3 ps at TT and 4.1 ps at FF on one endpoint,
+  rbe1_data[32] into u_upd_router.g_return[1].data_pin_q[32], an input
+  port path whose two cells are already of the slowest flavour, so the
+  swaps cannot add the 4.3 ps. 14 pins exceed the 0.32 ns slew limit at SS
+  (place26851/A 0.361 ns), on long nets from the update router to the
+  slices and on port nets from the north and south pins. This is the sixth
+  recorded attempt at the routed top since the slice views changed
+  (top_route_4 stalled in detailed routing, top_route_5, top_route_6,
+  top_route_8 and top_route_11 signed off OPEN, top_route_12 FAIL on a
+  stale pending row as above); top_route_12 is the first with clock slew
+  and port register skew met.
+- The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
+  inserted 111 hold and 23 slew buffers on top_route_12, but the routing of
+  their nets and of 2,600 nets beside them started from about 32,000
+  violations, as a full detailed route does, and stopped twice with
+  DRT-1231 (a pin without access point on a net that kept its wire),
+  after about 45 minutes each. Each try now adds the nets of every pin it
+  stopped on. The placing ECO (`make top-eco-place`) degraded the nets
+  that it routed again (runs/top_eco_8).
 - The scan chains are put in clock leaf order after the tree
   (flow/top/scan_restitch.tcl, on since top_route_11). No lockup latch is
   placed.
@@ -98,16 +100,18 @@ typical-only view and are estimates.
   mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
   estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
   not been globally routed.
-- The ECO's port register moves (TOP_ECO_PORT_MOVES) and the repair's on
-  the global routes have not moved a register in a routed build: on
-  top_route_11 every register more than 40 ps from the mean hung below a
-  clock gate.
-- Flat timing misses on top_route_11 after its ECO (func SS setup -5.4 ps
-  on 3 endpoints, FF hold -22.9 ps in both modes). Its worst setup path
-  ends inside u_slice3 on the update router's return bus, which the top's
-  sign-off with the slice views reads at +6.4 ps, so flat timing reads it
-  11.8 ps worse, and its FF hold is within 2 ps of the top's sign-off
-  (-21.1 ps).
+- The repair on the global routes moved three port registers in
+  top_route_12 (all below one clock gate, to the sibling copy of their
+  leaf buffer); the ECO's port register moves (TOP_ECO_PORT_MOVES) stay
+  off. Port register skew was brought from 53.1 to 38.2 ps at SS in the
+  ECO's own extraction by 54 threshold swaps of clock cells
+  (flow/top/clock_flavours.tcl), not by moves.
+- Flat timing misses on top_route_12 after its ECO on hold only (-3.9 ps
+  at SS, -3.8 ps at FF, in both modes), on the same input port path as the
+  top's sign-off (within 0.4 ps). Its setup passes at +4.1 ps at SS into
+  u_slice3, where the top's sign-off with the slice views reads +12.9 ps:
+  flat timing still reads that path class about 9 ps worse, and the ECO's
+  setup margin of 15 ps covers it.
 - top_route_4, at the stock placement density, did not finish detailed
   routing: the placer had gathered the units that talk to all eight slices
   in the spine's centre at 55 to 80% of each 10 um bin. Since top_route_5
@@ -115,8 +119,8 @@ typical-only view and are estimates.
   before detailed routing, and both later builds routed clean.
 - The clock plan of the specification (section 8.1) is written and
   reviewed (doc/design_review.rst, section 4) but its trunk is not built.
-  The top's tree is the tree builder's, mended by three steps
-  (specification, section 8.1), and still balances its flops against the
+  The top's tree is the tree builder's, mended by the steps that the
+  specification lists (section 8.1), and still balances its flops against the
   slices through about 15 delay buffers (694.4 ps mean arrival at SS in
   top_route_11). The
   mending steps were reviewed on their own (doc/design_review.rst,
@@ -125,9 +129,11 @@ typical-only view and are estimates.
   load (M9). The top still runs the stock flow's stages with
   hooks, not stages of its own; its pins stand over the slices, and its
   feedthrough stages sit in the spine's centre, not at their fences.
-- The shared driver copies and the port register moves changed the clock
-  mending steps after their review (doc/design_review.rst, section 5, case
-  M9 updated), and the changed steps have not been reviewed again.
+- The clock mending steps as changed for top_route_12 were reviewed again
+  from the requirements and the specification's clock tree section alone
+  (doc/design_review.rst, section 6): of ten cases, one is done (R2), two
+  are done or answered in part and the others stay open, among them no
+  lockup latch (R5) and no closing check that stops the flow (R6).
 - The in-flight table never holds more than five valid entries
   (specification, section 4.3), so slots 6 and 7 and the full-table stall
   are never used. This is a known weakness of the design.
@@ -150,7 +156,9 @@ typical-only view and are estimates.
 - The integration notes' figures come from top_route_11 and slice_route_4,
   printed by scripts/integration_figures.tcl from the final databases and
   read from their sign-off outputs, except the views' port timing check,
-  which comes from `make views` on those builds.
+  which comes from `make views` on those builds. They have not been
+  refreshed from top_route_12, whose clock arrivals differ by the ECO's
+  clock cell swaps.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command ran on a sample of the slice's
@@ -164,13 +172,14 @@ typical-only view and are estimates.
 among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
 slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
 branches, mutants 90%; run slice_route_4). `signoff run
-signoff/hiz_top.toml --record` gives SIGNOFF OPEN, not signed off (run
-top_route_11 after its ECO), with 26 checks passed, among them gatesim,
-levels, goals, crossings, structure, drc (258 rules), lvs, routing, ir,
-power, equiv, coverage and mutants, and slack, clocks and electrical open
-under their pending rows. The project's own scripts
-cover what the command does not measure, and each is seen to fail on its
-bad input in `scripts/test_checks.sh`:
+signoff/hiz_top.toml --record` gives SIGNOFF FAIL, not signed off (run
+top_route_12 after its threshold-swap ECO), with 26 checks passed, among
+them gatesim, levels, goals, crossings, structure, drc (258 rules), lvs,
+routing, ir, power, equiv, coverage and mutants; slack and electrical are
+open under their pending rows, and clocks failed only on its own pending
+row, which every clock item now passing had made stale (removed since).
+The project's own scripts cover what the command does not measure, and
+each is seen to fail on its bad input in `scripts/test_checks.sh`:
 
 | Script | Checks |
 |---|---|
@@ -188,19 +197,21 @@ bad input in `scripts/test_checks.sh`:
 | `scripts/integration_figures.tcl` | the integration notes' pin, chain, slice, bank, feedthrough and clock arrival tables from the built top |
 
 `scripts/run_own_checks.sh` runs them all on the final builds. On the
-slice of slice_route_4 and the top of top_route_11 after its ECO, 11 of 12
-parts pass: the sign-off outputs hold the final netlists, scan shift
-passes through all 4 slice chains and all 36 top chains, four-state
-simulation passes, the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the
-SLVT share is 15.91% over the whole design, both floorplan checks and the
-channel check pass, and no file (201 of them) names the withdrawn macro.
-Flat timing fails with func SS setup -5.4 ps and FF hold -22.9 ps (see the
-open items). `scripts/gate_seeds.sh` passes 96 of 96 runs on the slice
-netlist of slice_route_4 and 96 of 96 on the top netlist of top_route_11.
-`make views` on those builds wrote 35 views in 11 minutes, every view read
-in its consumer, and the top's Liberty models matched the routed top's
-port timing within the 4 ps tolerance at all three corners. These views
-are of a top that is not signed off.
+slice of slice_route_4 and the top of top_route_12 after its ECO, 9 of 11
+parts passed at first: the sign-off outputs hold the final netlists, scan
+shift passes through all 4 slice chains, four-state simulation passes, the
+IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.97% over
+the whole design, both floorplan checks and the channel check pass, and no
+file (201 of them) names the withdrawn macro. The top's scan shift
+simulation stopped on a clock gate of the L flavour, which the ECO's clock
+cell swaps had made and the simulation models lacked; with its model added
+(tb/scan/scan_cells.v) it passes through all 36 top chains when run alone.
+Flat timing fails on hold only (-3.9 ps at SS, -3.8 ps at FF, on the input
+port path that the top's sign-off reads at -4.3 and -4.1 ps); its setup
+passes (+4.1 ps at SS). `scripts/gate_seeds.sh` passes 96 of 96 runs on the
+slice netlist of slice_route_4 and, with the same model, 96 of 96 on the
+top netlist of top_route_12. `make views` was last run on top_route_11 (35
+views read within the 4 ps tolerance) and has not run on top_route_12.
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
