@@ -652,11 +652,13 @@ top_route_12), and finished by the ECO on the routed top:
   (all registers below them more than 20 ps late) to a faster one, and
   those that serve only early ones to a slower one, up to three rounds;
   cells above a slice clock pin keep theirs. It then swaps the flavours of
-  logic cells for setup (to 15 ps of slack), hold and slew, inserts hold
-  buffers (to 5 ps, with the slices' clock-to-output arcs at an early
-  derate of 0.91) and buffers for slew where they still miss, routes the
-  changed nets again and swaps once more on a new extraction. A swap keeps
-  the cell's layout, so no clock wire moves in the ECO.
+  logic cells for setup (to 15 ps of slack), hold and slew. A swap keeps
+  the cell's layout, so no wire moves in the ECO. A further step that
+  inserts hold buffers (to 5 ps, with the slices' clock-to-output arcs at
+  an early derate of 0.91) and buffers for slew, routes the changed nets
+  again and swaps once more on a new extraction is written but off: on
+  top_route_12 its routing rebuilt every wire of the top and left setup at
+  -97.6 ps.
 
 Scan is added by the project's scan script, which swaps flops for SDFH cells and
 stitches chains by location. The chains are listed in the following table.

@@ -119,9 +119,13 @@ TOP_ECO_TRIES   ?= 8
 TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.odb \
                      5_5_eco_placed.sdc 5_5_eco_cells.txt 5_5_eco_extra_pins.txt 5_5_eco_nets.txt \
                      5_5_eco_hold_routed.odb)
-# Hold buffers then go in where the swaps leave hold at either corner
-# unmet (flow/top/eco_hold.tcl), to this margin, and top-eco-route routes
-# their nets; the routed result is extracted and swapped again.
+# With TOP_ECO_HOLD = 1, hold buffers then go in where the swaps leave hold
+# at either corner unmet (flow/top/eco_hold.tcl), to this margin, and
+# top-eco-route routes their nets; the routed result is extracted and
+# swapped again. It is off: on top_route_12 that routing rebuilt the whole
+# top's wires and its extraction read setup -97.6 ps against +13.0 ps after
+# the swaps alone.
+TOP_ECO_HOLD           ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 5
 .PHONY: top-eco-route top-eco-place top-eco-hold
 top-eco:
@@ -134,7 +138,9 @@ top-eco:
 	if test -f $(TOP_RESULTS)/5_5_eco_placed.odb; then \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-route; \
 	fi
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-hold
+	if test "$(TOP_ECO_HOLD)" = 1; then \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-hold; \
+	fi
 
 top-eco-hold:
 	test -f $(TOP_RESULTS)/5_route.odb

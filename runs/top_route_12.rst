@@ -43,7 +43,8 @@ and the flow's global route, which were kept:
   to an ungated leaf net. A copy left without a register is removed.
 - ``eco_swap.tcl`` repairs setup to 15 ps of slack (TOP_ECO_SETUP_MARGIN_PS)
   in place of 5 ps, for the flat timing difference above.
-- ``eco_hold.tcl`` (new, run by ``make top-eco`` after the swaps): on the
+- ``eco_hold.tcl`` (new, run by ``make top-eco`` after the swaps, and
+  since commit 3a2f6d7's successor only with TOP_ECO_HOLD=1): on the
   routed top with the stage's own extraction it repairs slew to 10% under
   the limit and inserts hold buffers to 5 ps of slack, with the slices'
   clock-to-output arcs at the early derate of 0.91, legalizes the new cells
@@ -134,7 +135,24 @@ database with the clock cell flavour step of commit e895da3, and
    eco_swap.tcl: 512 threshold swaps and 54 of clock cells, 0 port registers moved, 10 nets still over the slew limit
 
 The hold ECO's routing ran on in a copy of the build folder with all four
-pins' nets.
+pins' nets, while the top with the swaps alone was signed off. Its third
+try routed clean (4 violations after the sixth pass, 0 after the
+eighth), but the new extraction read the rerouted top far worse than the
+routed one, and the final swaps could not take it back (their setup round
+was undone since it made hold worse)::
+
+   routed: setup -97.55 ps at slow, hold -28.22 ps at fast, -25.95 ps at slow, 62 slew misses
+   67 clock cell swaps for port register skew: setup -97.55 ps at slow, hold -23.00 ps at fast, -25.95 ps at slow, 62 slew misses
+   setup swap round 1, 373 swaps undone, since setup or hold got worse: setup -97.55 ps at slow, hold -23.00 ps at fast, -25.95 ps at slow, 62 slew misses
+   extraction read again: setup -97.55 ps at slow, hold -19.69 ps at fast, -7.95 ps at slow, 55 slew misses
+
+Each try's detailed routing began from about 32,000 violations, as the
+first pass of a full route does, although 2,779 of about 40,000 signal
+nets had lost their wires: the routing step runs a full global route,
+and the detailed router presumably routed every net again on its guides,
+so that the whole top came back with new wires, as in top_eco_8 (setup
+-142.4 ps). This was not examined further. That build was not signed off,
+and the top with the swaps alone stands as top_route_12's result.
 
 5. Sign-off
 ===========
@@ -208,16 +226,19 @@ its hold misses on the input port path that the top's sign-off reads
   update router's gated return tree, whose clock arrives 38 ps after the
   port registers' reference at SS. Only a buffer can add the 4.3 ps; the
   ECO's hold step put one there (it listed 65 endpoints below 5 ps with
-  the slices' arcs derated), but its routing did not finish.
+  the slices' arcs derated), but its routing rebuilt the whole top worse.
 - Slew: long nets from the update router to the slice pins and port nets
   from the north and south pins over the slices, as in top_route_11; the
-  ECO's slew buffers wait on the same routing.
+  ECO's slew buffers went with the same routing.
 
 8. Next
 =======
 
-- Finish the hold and slew ECO's routing (each try now adds every pin that
-  stopped the one before), then sign off its result.
-- The ECO's routing step reroutes as slowly as a full detailed route
-  (about 32,000 first-pass violations); find why the kept wires count as
-  violations before the next ECO.
+- Find why the ECO's routing step routes the whole top again (about
+  32,000 first-pass violations with 7% of the nets unrouted) and make it
+  keep the untouched wires, or add the one hold buffer and the slew
+  buffers before the detailed route, on the global routes' repair with a
+  margin for the input port paths.
+- The slew misses on port nets from the north and south pins need the
+  pins' position or the wire's width changed, not buffers, since no row
+  lies over the slices.

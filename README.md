@@ -85,12 +85,16 @@ typical-only view and are estimates.
   and port register skew met.
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   inserted 111 hold and 23 slew buffers on top_route_12, but the routing of
-  their nets and of 2,600 nets beside them started from about 32,000
-  violations, as a full detailed route does, and stopped twice with
-  DRT-1231 (a pin without access point on a net that kept its wire),
-  after about 45 minutes each. Each try now adds the nets of every pin it
-  stopped on. The placing ECO (`make top-eco-place`) degraded the nets
-  that it routed again (runs/top_eco_8).
+  their nets stopped twice with DRT-1231 (a pin without access point on a
+  net that kept its wire), and its third try, with the nets of all four
+  pins, routed clean but rebuilt the whole top's wires: its extraction read
+  setup -97.6 ps, hold -28.2 ps at FF and 62 slew misses, which the final
+  swaps could not take back (runs/top_route_12, section 4). That build was
+  not signed off, and `make top-eco` now runs the step only with
+  TOP_ECO_HOLD=1, so that it ends after the swaps as top_route_12's
+  signed-off top did. The placing ECO
+  (`make top-eco-place`) degraded the nets that it routed again in the same
+  way (runs/top_eco_8).
 - The scan chains are put in clock leaf order after the tree
   (flow/top/scan_restitch.tcl, on since top_route_11). No lockup latch is
   placed.
@@ -246,7 +250,7 @@ input.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO followed by `top-eco-hold`, which inserts hold and slew buffers where the swaps leave misses, routes their nets again with `top-eco-route`, extracts and swaps once more) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
 | `make signoff` | every level from the sources to GDS, then the sign-off command at both levels and `scripts/run_own_checks.sh` (hours) |
