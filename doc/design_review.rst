@@ -293,3 +293,11 @@ R10   A copy's place on the line to its pins may lie      minor     Open in part
       stage of delay; an all-far buffer keeps one side's            keeps one side's loads.
       far loads.
 ====  ==================================================  ========  ==============================================  ======================
+
+The sign-off of top_route_12, with the mending steps above and the ECO's
+threshold swaps, passed the checks named for R6, R7 and R10 (clock slew
+43.9 ps at TT against 60 ps, port register skew 38.3 ps at SS against
+50 ps) and for R2 (equiv and gatesim). Its hold missed by up to 4.3 ps
+at SS on one input port path into a late port register of a gated tree,
+a case that no row names. Flat timing and the scan shift simulation ran on
+the same top (runs/top_route_12, section 6).

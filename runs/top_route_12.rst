@@ -44,7 +44,7 @@ and the flow's global route, which were kept:
 - ``eco_swap.tcl`` repairs setup to 15 ps of slack (TOP_ECO_SETUP_MARGIN_PS)
   in place of 5 ps, for the flat timing difference above.
 - ``eco_hold.tcl`` (new, run by ``make top-eco`` after the swaps, and
-  since commit 3a2f6d7's successor only with TOP_ECO_HOLD=1): on the
+  since commit d9ff05e only with TOP_ECO_HOLD=1): on the
   routed top with the stage's own extraction it repairs slew to 10% under
   the limit and inserts hold buffers to 5 ps of slack, with the slices'
   clock-to-output arcs at the early derate of 0.91, legalizes the new cells
