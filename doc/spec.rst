@@ -657,8 +657,8 @@ top_route_12), and finished by the ECO on the routed top:
   inserts hold buffers (to 5 ps, with the slices' clock-to-output arcs at
   an early derate of 0.91) and buffers for slew, routes the changed nets
   again and swaps once more on a new extraction is written but off: on
-  top_route_12 its routing rebuilt every wire of the top and left setup at
-  -97.6 ps.
+  top_route_12 its routing started from about 32,000 violations, as a full
+  detailed route does, and left setup at -97.6 ps.
 
 Scan is added by the project's scan script, which swaps flops for SDFH cells and
 stitches chains by location. The chains are listed in the following table.

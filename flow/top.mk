@@ -122,9 +122,9 @@ TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.
 # With TOP_ECO_HOLD = 1, hold buffers then go in where the swaps leave hold
 # at either corner unmet (flow/top/eco_hold.tcl), to this margin, and
 # top-eco-route routes their nets; the routed result is extracted and
-# swapped again. It is off: on top_route_12 that routing rebuilt the whole
-# top's wires and its extraction read setup -97.6 ps against +13.0 ps after
-# the swaps alone.
+# swapped again. It is off: on top_route_12 that routing started from
+# about 32,000 violations, as a full detailed route does, and its
+# extraction read setup -97.6 ps against +13.0 ps after the swaps alone.
 TOP_ECO_HOLD           ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 5
 .PHONY: top-eco-route top-eco-place top-eco-hold

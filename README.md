@@ -40,8 +40,11 @@ its record:
 The design as a whole is **not signed off**, and release 1.0 has not been
 named. The ECO's hold and slew buffers (flow/top/eco_hold.tcl) are written
 and ran on top_route_12, but the routing of their nets stopped twice with
-DRT-1231, so the signed-off top carries the swaps alone (runs/top_route_12,
-section 4).
+DRT-1231 and, on its third try, routed as a full detailed route does
+(about 32,000 first-pass violations) and left setup at -97.6 ps, so the top that went through sign-off carries the
+swaps alone and the step is now off by default (runs/top_route_12, section 4). Since
+that run only documents, the default of that step (commit d9ff05e) and the
+simulation models of two clock gate flavours changed.
 
 ## Targets
 
@@ -87,14 +90,15 @@ typical-only view and are estimates.
   inserted 111 hold and 23 slew buffers on top_route_12, but the routing of
   their nets stopped twice with DRT-1231 (a pin without access point on a
   net that kept its wire), and its third try, with the nets of all four
-  pins, routed clean but rebuilt the whole top's wires: its extraction read
+  pins, routed clean from about 32,000 first-pass violations, as a full
+  detailed route does, and its extraction read
   setup -97.6 ps, hold -28.2 ps at FF and 62 slew misses, which the final
   swaps could not take back (runs/top_route_12, section 4). That build was
   not signed off, and `make top-eco` now runs the step only with
-  TOP_ECO_HOLD=1, so that it ends after the swaps as top_route_12's
-  signed-off top did. The placing ECO
-  (`make top-eco-place`) degraded the nets that it routed again in the same
-  way (runs/top_eco_8).
+  TOP_ECO_HOLD=1, so that it ends after the swaps, as the top of
+  top_route_12 that went through sign-off did. The placing ECO
+  (`make top-eco-place`) degraded the
+  nets that it routed again in the same way (runs/top_eco_8).
 - The scan chains are put in clock leaf order after the tree
   (flow/top/scan_restitch.tcl, on since top_route_11). No lockup latch is
   placed.
@@ -214,8 +218,11 @@ Flat timing fails on hold only (-3.9 ps at SS, -3.8 ps at FF, on the input
 port path that the top's sign-off reads at -4.3 and -4.1 ps); its setup
 passes (+4.1 ps at SS). `scripts/gate_seeds.sh` passes 96 of 96 runs on the
 slice netlist of slice_route_4 and, with the same model, 96 of 96 on the
-top netlist of top_route_12. `make views` was last run on top_route_11 (35
-views read within the 4 ps tolerance) and has not run on top_route_12.
+top netlist of top_route_12. `make views` on those builds wrote 35 views
+in 10 minutes, every view read in its consumer, and the top's Liberty
+models matched the routed top's port timing within 1.8 ps at all three
+corners (tolerance 4 ps). These views are of a top that is not signed
+off.
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
