@@ -226,7 +226,7 @@ its hold misses on the input port path that the top's sign-off reads
   update router's gated return tree, whose clock arrives 38 ps after the
   port registers' reference at SS. Only a buffer can add the 4.3 ps; the
   ECO's hold step put one there (it listed 65 endpoints below 5 ps with
-  the slices' arcs derated), but its routing rebuilt the whole top worse.
+  the slices' arcs derated), but its routing left the whole top worse.
 - Slew: long nets from the update router to the slice pins and port nets
   from the north and south pins over the slices, as in top_route_11; the
   ECO's slew buffers went with the same routing.
