@@ -75,11 +75,15 @@ build-all:
 	$(MAKE) top-eco
 	$(MAKE) top-final
 
+# The full runs renew their rows in runs/signoff.csv (SIGNOFF_RECORD= for
+# a run that only compares with them)
+SIGNOFF_RECORD ?= --record
+
 signoff-slice:
-	$(SIGNOFF) $(SLICE_CONFIG_TOML)
+	$(SIGNOFF) $(SLICE_CONFIG_TOML) $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(SIGNOFF) $(TOP_CONFIG_TOML)
+	$(SIGNOFF) $(TOP_CONFIG_TOML) $(SIGNOFF_RECORD)
 
 signoff-scripts:
 	scripts/run_own_checks.sh

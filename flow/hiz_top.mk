@@ -139,6 +139,11 @@ export TOP_ECO_PORT_MOVES    ?= 0
 # (flow/top/eco_swap.tcl); flat timing read a path into a slice 11.8 ps
 # worse than the top with the slice views (top_route_11)
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
+# Hold margin in ps added for the clk input ports' paths in the repair on
+# the global routes, and the slew margin in percent of the limit to which
+# that repair works (flow/top/grt_repair.tcl)
+export TOP_PORT_HOLD_MARGIN_PS ?= 15
+export TOP_GRT_SLEW_MARGIN     ?= 40
 # Database that the ECO's extraction and swaps read (flow/top.mk)
 export TOP_ECO_DB            ?= 5_3_fillcell.odb
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl

@@ -39,6 +39,17 @@ report_state "global route"
 # ----------------------------------------------------------------------------
 # Clock pins, slew, setup and hold
 # ----------------------------------------------------------------------------
+# The clk input ports whose minimum input delay is 0 in the constraints;
+# scan_en and test_mode are left out, since they are constant in both
+# sign-off modes
+proc port_hold_inputs {} {
+  set ports [get_ports {rast0_valid rast0_data* rast1_valid rast1_data* rbe* res0_ready res1_ready ft_in*}]
+  for {set chain 0} {$chain < 35} {incr chain} {
+    lappend ports [get_ports "scan_in\[$chain\]"]
+  }
+  return $ports
+}
+
 # Each round repairs on the global routes' parasitics, legalizes and routes
 # the changed nets again. The new routes move setup by tens of ps against
 # the repair's own estimate (-71.0 to -40.0 ps in the first try of this
@@ -96,7 +107,12 @@ proc repair_round {round} {
   # endpoints and stopped with RSZ-0060 after 4,610 buffers in 35 minutes).
   # Buffers are kept in setup repair, so that it cannot join nets that slew
   # repair has split.
-  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  # top_route_12's sign-off read the long nets from the update router and
+  # the distributor to the slice pins up to 1.46 times the slew that this
+  # stage had left them at (u_slice3/upd3_data[71], 0.351 ns against the
+  # limit of 0.32 ns, on 290 um of M6 and M7), so slew is repaired to
+  # TOP_GRT_SLEW_MARGIN percent under the limit (40: 0.192 ns).
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 -verbose
   report_state "round $round, slew repaired"
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, setup repaired"
@@ -107,14 +123,25 @@ proc repair_round {round} {
   # up to 15 ps better than flat timing. Hold repair takes the slices' arcs
   # at an early derate of 0.91 in place of the constraints' 0.95, which is
   # restored before the constraints are written.
+  #
+  # Paths from the clk input ports read up to 15 ps worse at sign-off than
+  # here: top_route_12 left rbe1_data[32] at +10.0 ps on the global routes
+  # and sign-off read it at -4.3 ps at SS, after the detailed route and
+  # the ECO's clock cell swaps, which move the port registers' clocks
+  # against the reference that the input delays count from. For hold
+  # repair alone, their minimum input delay is lowered by
+  # TOP_PORT_HOLD_MARGIN_PS and restored to the constraints' 0 after it.
   set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
+  set port_margin [expr {-1.0 * $::env(TOP_PORT_HOLD_MARGIN_PS)}]
+  set_input_delay {*}[at_mean_arrival clk] -min $port_margin [port_hold_inputs]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
   set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
   report_state "round $round, hold repaired"
 
   # Hold buffers can load a net past its limit, and the buffers that mend
   # it cost setup
-  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, slew and setup repaired again"
 
