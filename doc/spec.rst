@@ -640,6 +640,12 @@ top_route_12), and finished by the ECO on the routed top:
   that the register pins see a short wire and the copy's single input takes
   the rest. A buffer whose loads are all far keeps those of one side. A pin
   behind a clock gate gets a buffer in series halfway to it.
+- On the global routes, once the copies stand, each clock gate whose
+  earliest port register of clk arrives more than 40 ps before the port
+  registers' mean gets a chain of BUFx4f delay buffers at its clock input,
+  one for each 20 ps that takes that register within 40 ps, as long as its
+  latest stays 40 ps short of the mean's far side (added after
+  release_run_1, judged on its global routes only).
 - On the global routes, a port register of clk whose arrival lies more than
   40 ps from the mean of the port registers joins a leaf net within 60 um
   whose registers arrive nearer that mean by at least 10 ps. A register
@@ -647,6 +653,12 @@ top_route_12), and finished by the ECO on the routed top:
   register below none only to a leaf net below none. A leaf net takes at
   most a third of its own count (at least four). A copy left without a
   register is removed.
+- On the global routes, the repair works to 40% under the slew limit and
+  to 10 ps of hold slack, and paths from the clk input ports get 15 ps
+  more hold margin (their minimum input delay lowered for the repair
+  alone), since sign-off read one of them 14 ps worse than the global
+  routes and long nets to the slice pins up to 1.46 times the slew
+  (top_route_12); first run in release_run_1.
 - On the routed top, the ECO first swaps the flavours of clock cells that
   serve only port registers more than 40 ps after the port registers' mean
   (all registers below them more than 20 ps late) to a faster one, and

@@ -144,6 +144,12 @@ export TOP_ECO_SETUP_MARGIN_PS ?= 15
 # that repair works (flow/top/grt_repair.tcl)
 export TOP_PORT_HOLD_MARGIN_PS ?= 15
 export TOP_GRT_SLEW_MARGIN     ?= 40
+# Clock gates whose earliest port register of clk lies more than this
+# (ps) before the port registers' mean get delay buffers at their clock
+# input on the global routes (flow/top/clock_balance.tcl); 0 leaves them.
+# Added after release_run_1, which ran without it, and judged only on that
+# run's global routes (release_run_1, section 9)
+export TOP_EARLY_GATE_PS       ?= 40
 # Database that the ECO's extraction and swaps read (flow/top.mk)
 export TOP_ECO_DB            ?= 5_3_fillcell.odb
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts_post.tcl

@@ -398,3 +398,74 @@ proc mend_port_skew {clock target radius} {
   utl::report "clock_balance.tcl: [llength $moved] port registers moved, $kept kept"
   return [list $moved [lsort -unique $nets]]
 }
+
+# Clock gates whose port registers all arrive early. A port register below
+# a clock gate moves only to a leaf net below the same gate, so a gate whose
+# whole tree is early keeps its registers early: in the release run's repair
+# on the global routes, after the far clock pins' copies, the 160 port
+# registers below the distributor's port 0 skid entry 1 gate
+# (u_dist.g_port[0].u_skid.g_entry[1].u_entry_gate.u_icg) arrived about
+# 64 ps before the mean of the port registers and stayed there. Each gate
+# whose earliest port register lies more than the limit (ps) before that
+# mean gets a chain of delay buffers in series at its clock input, beside
+# the gate: as many as take its earliest port register within the limit at
+# the step given (ps per buffer), and no more than keep its latest the
+# limit short of the mean's far side. A first form inserted one buffer at a
+# time before the far clock pins' copies and gained 18 to 22 ps per BUFx4f
+# at SS, but the skid gate became early only with the copies. The buffers
+# are made by odb, as the copies are, so the caller legalizes them and
+# renews the routes and estimates. Arrivals are read once at the slow
+# corner. The count of buffers is returned.
+proc delay_early_gates {clock limit step cell prefix} {
+  set block [ord::get_db_block]
+  set ports [port_register_pins $clock]
+  if {[llength $ports] == 0} {
+    utl::error FLW 913 "clock_balance.tcl: no port registers of clock $clock"
+  }
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  array set below {}
+  foreach pin $ports arrival $arrivals {
+    set gate [clock_balance_gate [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} {
+      lappend below($gate) $arrival
+    }
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 914 "clock_balance.tcl: no cell $cell"
+  }
+  set buffers 0
+  foreach gate [lsort [array names below]] {
+    set first [expr {[tcl::mathfunc::min {*}$below($gate)] - $mean}]
+    set last  [expr {[tcl::mathfunc::max {*}$below($gate)] - $mean}]
+    if {$first >= -$limit} {
+      continue
+    }
+    set count [expr {int(ceil((-$limit - $first) / $step))}]
+    set count [expr {min($count, int(floor(($limit - $last) / $step)))}]
+    if {$count <= 0} {
+      utl::report [format "clock_balance.tcl: %s, %d port registers from %+.1f to %+.1f ps, no room for a delay buffer"                      $gate [llength $below($gate)] $first $last]
+      continue
+    }
+    set inst [$block findInst $gate]
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    lassign [$inst getLocation] x y
+    $clock_iterm disconnect
+    for {set i 0} {$i < $count} {incr i} {
+      set name ${prefix}_[incr buffers]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    $clock_iterm connect $net
+    utl::report [format "clock_balance.tcl: %s, %d port registers from %+.1f to %+.1f ps against the mean of %.1f ps, %d delay buffers"                    $gate [llength $below($gate)] $first $last $mean $count]
+  }
+  utl::report "clock_balance.tcl: $buffers delay buffers at early clock gates"
+  return $buffers
+}

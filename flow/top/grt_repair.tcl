@@ -82,6 +82,21 @@ proc repair_round {round} {
     report_state "round $round, clock pins split"
     report_far_clock_copies clk
 
+    # Clock gates whose port registers all arrive early get delay buffers
+    # at their clock input (TOP_EARLY_GATE_PS, 0 leaves them; 20 ps a
+    # buffer). They are made by odb, so the routes and estimates are
+    # renewed as after the copies.
+    if {$::env(TOP_EARLY_GATE_PS) > 0} {
+      if {[delay_early_gates clk $::env(TOP_EARLY_GATE_PS) 20.0 BUFx4f_ASAP7_75t_L grt_gate_delay] > 0} {
+        detailed_placement
+        global_route -end_incremental -resistance_aware
+        estimate_parasitics -placement
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+      }
+      report_state "round $round, early clock gates delayed"
+    }
+
     # Port registers of clk more than TOP_PORT_SKEW_PS from their mean
     # arrival join a nearby leaf net whose registers arrive nearer it
     # (flow/top/clock_balance.tcl). In top_eco_8's sign-off they spread
