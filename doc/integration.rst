@@ -18,11 +18,12 @@ macro set that it reads from the kit, and a check confirms that no netlist,
 macro list or GDS refers to it.
 
 Figures in these notes are measured on the routed databases and name their
-run. Top figures come from run top_route_11, the routed top after its
-threshold-swap ECO (sign-off output in build/signoff/hiz_top), and slice
-figures from run slice_route_4 (build/signoff/hiz_slice), which signs off. The
-top of top_route_11 does not meet hold at FF, clock slew, port register skew
-and max slew, so it is not signed off. Every timing, power and IR-drop figure that involves the SRAM
+run. Top figures come from run top_route_12, the routed top after its
+threshold-swap ECO (sign-off output in build/signoff/hiz_top), except where a
+figure names top_route_11, whose placement and tree top_route_12 kept; slice
+figures come from run slice_route_4 (build/signoff/hiz_slice), which signs off. The
+top of top_route_12 does not meet hold (one input port path, -4.3 ps at SS)
+and max slew (14 pins at SS), so it is not signed off. Every timing, power and IR-drop figure that involves the SRAM
 rests on its typical-only model and is an estimate (section 6). The tables of
 pins, scan chains, slice and bank places, feedthrough stages and clock
 arrivals are printed from the databases by scripts/integration_figures.tcl.
@@ -37,7 +38,7 @@ Every signal pin of hiz_top is listed in the following table, by edge, with
 its layer and the span of its pin centres along the edge. Coordinates are in
 um from the lower left corner of the block in R0, so a west or east pin is
 given by y and a north or south pin by x. The pins were read from the routed
-database (run top_route_11).
+database (run top_route_12).
 
 =====  =================  ===  =======  =================
 Edge   Pins               Dir  Layer    Span (um)
@@ -166,30 +167,31 @@ registers are not part of that mean. Sign-off requires every port register to
 arrive within 50 ps of the mean. The chip's tree must therefore deliver each
 clock to the registers of the neighbouring blocks later than to the pin of
 hiz_top by that mean arrival, and the pin is balanced as a sink with that
-insertion delay. The latency is 694.4 ps at SS, 515.1 ps at TT and 414.1 ps at
-FF for clk, and 211.9 ps, 154.7 ps and 123.8 ps for reg_clk. The arrivals were
-taken on the routed database with the sign-off parasitics (run top_route_11)
+insertion delay. The latency is 695.4 ps at SS, 516.2 ps at TT and 415.3 ps at
+FF for clk, and 211.7 ps, 154.5 ps and 123.6 ps for reg_clk. The arrivals were
+taken on the routed database with the sign-off parasitics (run top_route_12)
 and are given in the following table, where the last four columns give the
 count and the mean, earliest and latest arrival of the port registers.
 
 =======  ======  ===================  ==============  ========  ========  ========
 Clock    Corner  Mean, all registers  Port registers  Mean      Minimum   Maximum
 =======  ======  ===================  ==============  ========  ========  ========
-clk      SS      694.4 ps             2,350           691.0 ps  645.3 ps  751.0 ps
-clk      TT      515.1 ps             2,350           513.8 ps  480.9 ps  553.9 ps
-clk      FF      414.1 ps             2,350           414.0 ps  387.8 ps  446.7 ps
-reg_clk  SS      211.9 ps             74              211.4 ps  202.7 ps  219.8 ps
-reg_clk  TT      154.7 ps             74              154.1 ps  147.7 ps  160.1 ps
-reg_clk  FF      123.8 ps             74              123.3 ps  118.2 ps  128.2 ps
+clk      SS      695.4 ps             2,350           695.4 ps  659.5 ps  733.7 ps
+clk      TT      516.2 ps             2,350           517.2 ps  493.5 ps  548.5 ps
+clk      FF      415.3 ps             2,350           417.0 ps  399.3 ps  450.0 ps
+reg_clk  SS      211.7 ps             74              211.2 ps  202.2 ps  219.4 ps
+reg_clk  TT      154.5 ps             74              154.0 ps  147.3 ps  159.7 ps
+reg_clk  FF      123.6 ps             74              123.1 ps  117.8 ps  128.1 ps
 =======  ======  ===================  ==============  ========  ========  ========
 
-The latest port register of clk arrives 56.6 ps after the mean at SS, so two
-of the 2,350 port registers miss the 50 ps limit there. At TT and FF the clk
-port registers are within the limit, by 38.8 ps and 32.6 ps at worst, and the
-reg_clk port registers are within 10 ps of their mean at every corner. Over
-all 7,218 clock pins the clk tree has 115.2 ps of skew at SS, and 61 register
-clock pins exceed the 60 ps slew limit at TT, the worst with 151.7 ps (run
-top_route_11).
+The port registers of clk lie within 38.3 ps of their mean at SS (the latest
+at +38.3 ps, the earliest at -35.9 ps), 31.3 ps at TT and 33.0 ps at FF, all
+within the 50 ps limit, and the reg_clk port registers are within 10 ps of
+their mean at every corner (this table). Sign-off read the same spread as
+38.3, 32.3 and 34.7 ps, and no register clock pin over the 60 ps slew limit
+at TT, the worst at 43.9 ps (run top_route_12). In top_route_11 the latest
+port register arrived 56.6 ps after the mean at SS, and 61 register clock
+pins exceeded the slew limit.
 
 2.4 Resets and start-up
 -----------------------
@@ -240,7 +242,8 @@ other cells share its area. Global placement did not hold the fences, and the
 routed top draws the three stages together, with their flops at a mean x of
 367.2, 422.2 and 478.2 um. Only 74 of the 1,728 stage flops stand inside their
 fence. The place of each stage in the routed database is given in the
-following table, as the centres of its 576 flops (run top_route_11).
+following table, as the centres of its 576 flops (run top_route_12, whose
+placement is top_route_11's).
 
 =====  =====================  =====  ===============  ===============  ===========  ===============  ========
 Stage  Register               Flops  Fence x (um)     Flops at x (um)  Mean x (um)  Flops at y (um)  In fence
@@ -267,7 +270,7 @@ leaves (TOP_SCAN_RESTITCH), which keeps the chain's flops and ports. No lockup
 latch is placed. scan_out is tied to 0 in the RTL and scan_in is unused there.
 The chains are listed in the following table. The lengths were counted by
 tracing each chain from its scan_in pin to its scan_out pin in the final
-databases (runs top_route_11 and slice_route_4) and agree with the stitch
+databases (runs top_route_12 and slice_route_4) and agree with the stitch
 reports of the flows.
 
 ==============  ======================  =======  ==========  ==============
@@ -546,8 +549,8 @@ package, are given in the following table.
 Item                              VDD             VSS             Source
 ================================  ==============  ==============  ===============================
 Slice                             0.36% (2.5 mV)  0.39% (2.7 mV)  run slice_route_4
-Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run top_route_11
-Sum of the levels                 1.63%           1.78%           scripts/ir_sum.py, top_route_11
+Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run top_route_12
+Sum of the levels                 1.63%           1.78%           scripts/ir_sum.py, top_route_12
 Left to the chip, of 3%           1.37% (9.6 mV)  1.22% (8.6 mV)  3% less the sum
 ================================  ==============  ==============  ===============================
 
@@ -724,6 +727,6 @@ yosys                           each power-aware netlist, every cell and macro o
 ==============================  ==============================================================
 
 The model's port timing agreed with the routed top within the tolerance of
-4 ps at all three corners, 8,176 port figures each and none over (make views
-on the top of run top_route_11 after its ECO). These views are of a top that
+4 ps at all three corners, 8,176 port figures each and none over, within
+1.8 ps at worst (make views on the top of run top_route_12 after its ECO). These views are of a top that
 is not signed off.
