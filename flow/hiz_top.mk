@@ -148,7 +148,7 @@ export TOP_GRT_SLEW_MARGIN     ?= 40
 # (ps) before the port registers' mean get delay buffers at their clock
 # input on the global routes (flow/top/clock_balance.tcl); 0 leaves them.
 # Added after release_run_1, which ran without it, and judged only on that
-# run's global routes (release_run_1, section 9)
+# run's global routes (release_run_1, section 8)
 export TOP_EARLY_GATE_PS       ?= 40
 # Database that the ECO's extraction and swaps read (flow/top.mk)
 export TOP_ECO_DB            ?= 5_3_fillcell.odb

@@ -255,3 +255,13 @@ A dash means that the stage was not reached.
      - 0 router violations; drc passes; 14 slew misses, clock slew and port register skew pass
      - 2,896 hold buffers from the tree on; 512 threshold swaps and 54 of clock cells
      - top_route_12.rst
+   * - release_run_1
+     - hiz_slice, hiz_top
+     - make signoff from a clean checkout at 912feb9 (input port hold margin 15 ps, slew margin 40% on the global routes); slice to GDS and sign-off with --record by hand on that build (PASS); top detailed route stopped after 19 passes at 7 violations, crowded by hold buffers beside the update router's return port registers
+     - slice +4.0; top +25.1 on the global routes
+     - 0
+     - slice +25.3 SS, +10.4 FF; top +10.0 FF on the global routes
+     - 0 (global route)
+     - slice: drc passes; top: 7 router violations when stopped
+     - 1,206 slew and 805 hold buffers in the top's repair on the global routes
+     - release_run_1.rst

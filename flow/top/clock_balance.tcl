@@ -401,7 +401,7 @@ proc mend_port_skew {clock target radius} {
 
 # Clock gates whose port registers all arrive early. A port register below
 # a clock gate moves only to a leaf net below the same gate, so a gate whose
-# whole tree is early keeps its registers early: in the release run's repair
+# whole tree is early keeps its registers early: in release_run_1's repair
 # on the global routes, after the far clock pins' copies, the 160 port
 # registers below the distributor's port 0 skid entry 1 gate
 # (u_dist.g_port[0].u_skid.g_entry[1].u_entry_gate.u_icg) arrived about

@@ -18,48 +18,53 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight cycles
-of reset (commit dabc91f). Both levels were last rebuilt from the committed
-files in an empty build folder in session runs stage by stage (not as one
-`make signoff` command); the top's latest run, top_route_12, took that
-build's synthesis, placement, tree and global route and ran the repair on
-the global routes, the detailed route and the ECO again with the fixes of
-its record:
+of reset (commit dabc91f).
 
-- The slice (hiz_slice) passes the full sign-off run with `--record`:
-  **SIGNOFF PASS** at the slice level (run slice_route_4).
-- The top (hiz_top), routed clean and finished with its threshold-swap ECO
-  (run top_route_12, flow at commit 3a2f6d7), is **not signed off**: its
-  sign-off run gave SIGNOFF FAIL, where every item but three classes
+`make signoff` was started for the first time as one command from a clean
+checkout with an empty build folder (run release_run_1, commit 912feb9),
+and was stopped in the top's detailed routing:
+
+- The slice (hiz_slice) of that build passes the full sign-off run with
+  `--record`, run by hand on that build while the top was routed:
+  **SIGNOFF PASS** at the slice level (setup +4.0 ps, hold +10.4 ps at
+  FF; runs/release_run_1, section 6), as slice_route_4 did before.
+- The top (hiz_top) of that build did not finish. Its detailed route
+  stood at 7 violations after 19 passes and 3 h 05 min and was stopped,
+  so that the session could end with its results recorded. After the
+  tenth pass, 100 of its 104 violations lay in one 20 um square beside
+  the update router's return port registers, which held 574 hold buffers
+  against 324 in top_route_12: 394 from the tree and the flow's global
+  route stage, the rest from the repair on the global routes with its
+  larger hold margin for the input port paths. The build has no routed
+  top, so no top sign-off, no own checks and no views came from it.
+- The latest top that went through sign-off is top_route_12 (flow at
+  commit 3a2f6d7, built stage by stage, not by one `make signoff`): it is
+  **not signed off**, with SIGNOFF FAIL where every item but two classes
   passes. Hold misses by 4.3 ps at SS (3.3 ps at TT, 4.1 ps at FF) on one
-  endpoint, an input port path, and 14 pins exceed the slew limit at SS.
-  The clock class failed only on its own pending row, which had become
-  stale: clock slew (43.9 ps at TT against 60 ps) and port register skew
-  (38.3 ps at SS against 50 ps) now pass, and the row is removed. Setup
-  passes (+12.9 ps) and so does every other check.
+  input port path, and 14 pins exceed the slew limit at SS. Setup
+  (+12.9 ps), clock slew and port register skew pass there.
 
 The design as a whole is **not signed off**, and release 1.0 has not been
-named. The ECO's hold and slew buffers (flow/top/eco_hold.tcl) are written
-and ran on top_route_12, but the routing of their nets stopped twice with
-DRT-1231 and, on its third try, routed as a full detailed route does
-(about 32,000 first-pass violations) and left setup at -97.6 ps, so the top that went through sign-off carries the
-swaps alone and the step is now off by default (runs/top_route_12, section 4). Since
-that run only documents, the default of that step (commit d9ff05e) and the
-simulation models of two clock gate flavours changed.
+named: the one clean `make signoff` that it needs has not reached the
+end. Since release_run_1, commit 5fb0e93 adds delay buffers at clock gates
+whose port registers all arrive early, judged on that run's global routes
+only (port register spread 71.6 to 45.5 ps); no routed top has it yet.
 
 ## Targets
 
 The following table compares the targets with the figures measured so far.
-Slice figures come from the sign-off run of slice_route_4, top figures from
-the sign-off run of top_route_12 after its threshold-swap ECO (flow at commit
-3a2f6d7); the other rows name their runs. Paths through the SRAM model rest on its
+Slice timing comes from the sign-off run of release_run_1's slice (commit
+912feb9), top figures from the sign-off run of top_route_12 after its
+threshold-swap ECO (flow at commit 3a2f6d7); the other rows name their
+runs. Paths through the SRAM model rest on its
 typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | bench, workload (RTL) |
 | Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
-| Setup at SS, 5% OCV, slice | 0 ps | +4.8 ps (extracted, signed off) | slice_route_4 |
-| Hold at SS and FF, slice | 0 ps | +25.5 ps at SS, +10.4 ps at FF | slice_route_4 |
+| Setup at SS, 5% OCV, slice | 0 ps | +4.0 ps (extracted, signed off); +4.8 ps in slice_route_4 | release_run_1 |
+| Hold at SS and FF, slice | 0 ps | +25.3 ps at SS, +10.4 ps at FF | release_run_1 |
 | Setup at SS, 5% OCV, top | 0 ps | +12.9 ps after the ECO (-63.9 ps in the ECO's own extraction before it); +6.4 ps in top_route_11 | top_route_12 |
 | Hold at SS and FF, top | 0 ps | -4.3 ps at SS, -4.1 ps at FF (1 endpoint); +10.8 and -21.1 ps (20 endpoints at FF) in top_route_11 | top_route_12 |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
@@ -73,6 +78,23 @@ typical-only view and are estimates.
 
 ## Open items
 
+- The one clean `make signoff` (release_run_1, commit 912feb9) was stopped
+  in the top's detailed routing after 19 passes at 7 violations, 100 of
+  the 104 of its tenth pass in one 20 um square of the spine beside the update
+  router's return port registers (runs/release_run_1, section 5), where
+  574 hold buffers stood against 324 in top_route_12, 394 of them placed
+  before the repair on the global routes. Its repair on the
+  global routes also left the port registers of clk spread 71.6 ps from
+  their mean (427 beyond 40 ps), since a far clock pin copy had made a
+  whole clock gate's tree early; the early gate step of commit 5fb0e93
+  brings that to 45.5 ps on the same database but is not routed yet.
+  Release 1.0 waits for a clean `make signoff` that reaches the end.
+- Port nets from the north and south pins run down the channels on M3 or
+  M5 rather than over the slices on M7, by the global router's own choice
+  (also with `-resistance_aware`); that is the cause of their slew misses
+  (rbe1_data[44]: 4.9 kOhm and 32 fF in sign-off's extraction). A global
+  route with no capacity on M2 to M6 along the north and south edges did
+  not finish in 30 minutes. Not fixed.
 - The top's sign-off run fails (runs/top_route_12, after its
   threshold-swap ECO), and each miss stands in `signoff/pending`. Hold
   misses by 4.3 ps at SS, 3.3 ps at TT and 4.1 ps at FF on one endpoint,
@@ -96,7 +118,10 @@ typical-only view and are estimates.
   swaps could not take back (runs/top_route_12, section 4). That build was
   not signed off, and `make top-eco` now runs the step only with
   TOP_ECO_HOLD=1, so that it ends after the swaps, as the top of
-  top_route_12 that went through sign-off did. The placing ECO
+  top_route_12 that went through sign-off did. A try of its routing with
+  the guides of every net that keeps its wires removed still reported
+  22,703 violations at 60% of its first pass, as a full route does, and
+  was stopped (runs/release_run_1, section 7). The placing ECO
   (`make top-eco-place`) degraded the
   nets that it routed again in the same way (runs/top_eco_8).
 - The scan chains are put in clock leaf order after the tree
@@ -161,12 +186,14 @@ typical-only view and are estimates.
   a read returns reset values, where the specification says that csr_ack
   is not given while rst_n is low. The testbench accepts both. The RTL is
   frozen and has not been changed.
-- The integration notes' figures come from top_route_11 and slice_route_4,
-  printed by scripts/integration_figures.tcl from the final databases and
-  read from their sign-off outputs, except the views' port timing check,
-  which comes from `make views` on those builds. They have not been
-  refreshed from top_route_12, whose clock arrivals differ by the ECO's
-  clock cell swaps.
+- The integration notes' figures come from top_route_12 and slice_route_4,
+  printed by scripts/integration_figures.tcl from the final databases
+  with the project's SDC and sign-off's parasitics at each corner (clock
+  arrivals, pins, scan chains, slice, bank and feedthrough places) and
+  read from their sign-off outputs; the power split, the feedthrough's
+  worst slack and the bump places still name top_route_11, whose
+  placement top_route_12 kept. They are not from a signed-off top or a
+  release build.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command ran on a sample of the slice's
@@ -176,7 +203,10 @@ typical-only view and are estimates.
 
 ## Sign-off and own checks
 
-`signoff run signoff/hiz_slice.toml --record` passes in full (28 checks,
+In the clean checkout of release_run_1, `signoff run
+signoff/hiz_slice.toml --record` on that build's slice gave SIGNOFF PASS
+with 27 checks passed (the lock check is not applicable outside the
+project's own checkout). Before it, `signoff run signoff/hiz_slice.toml --record` passed in full (28 checks,
 among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
 slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
 branches, mutants 90%; run slice_route_4). `signoff run
