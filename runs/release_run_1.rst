@@ -50,7 +50,8 @@ Commit 912feb9, on the flow of top_route_12:
   detour is not changed.
 
 A try of the repair on top_route_12's global-routed database (the flow's
-``5_1_grt_flow.odb``, 12 threads, about 16 minutes) before the run::
+``5_1_grt_flow.odb``, 12 threads, about 16 minutes), which ran beside the
+run's slice stages and ended before the run reached the top's repair::
 
    [INFO RSZ-0038] Inserted 1050 buffers in 699 nets.
    [INFO RSZ-0032] Inserted 1287 hold buffers.
@@ -100,10 +101,12 @@ top_route_12. The repair read::
    grt_repair.tcl: 0 nets over the slew limit:
 
 The port registers of clk spread 71.6 ps from their mean on the global
-routes (top_route_12: 49.9 ps), and 427 stayed beyond 40 ps, among them
-the 160 port registers below the distributor's port 0 skid entry 1 gate
-(``u_dist.g_port[0].u_skid.g_entry[1].u_entry_gate.u_icg``) at 58 to
-72 ps before the mean. The far clock pin step had given that gate's clock
+routes (top_route_12: 49.9 ps), and 427 stayed beyond 40 ps: the 160
+port registers below the distributor's port 0 skid entry 1 gate
+(``u_dist.g_port[0].u_skid.g_entry[1].u_entry_gate.u_icg``) at 55 to
+62 ps before the mean, 76 and 71 below the update router's return 3 and
+2 pin gates at up to 71.6 ps before it, and register block counters up
+to 42.7 ps after it, among others. The far clock pin step had given the skid gate's clock
 pin, 130 um from its leaf buffer, a copy of the buffer placed toward it
 (``grt_clock_1``), so the whole gate's tree arrived early, and a register
 below a gate moves only below the same gate. The sign-off limit is 50 ps.
@@ -148,7 +151,8 @@ cells. Most of the rise against top_route_12 was there before the repair:
 this build's tree and the flow's global route stage left 394 hold
 buffers in the box against 215, and the repair then added 180 against
 109, of which the 15 ps more hold margin of the input port paths is a
-part. The detailed router could not clear that box in 13 passes.
+part. The router's report after the fifteenth pass held 9 violations, all
+in the same square, and the router had not cleared it when it was stopped.
 
 6. Slice sign-off
 =================
@@ -211,7 +215,11 @@ buffer. On this build's global-routed database (``5_1_grt_flow.odb``,
 
 The spread before the moves fell from 71.6 to 45.5 ps, the registers
 kept beyond 40 ps from 427 to 46, and the hold buffers of the first
-round from 776 to 626. The step is on by default since that commit; it
+round from 776 to 626. A further try with the input port paths' hold
+margin at 5 ps (TOP_PORT_HOLD_MARGIN_PS=5) inserted 241 and 23 hold
+buffers and ended at setup 23.75 ps, hold 10.00 ps at fast and 17.09 ps
+at slow, with no slew miss; the margin's default stays 15 ps until a
+detailed route judges it. The step is on by default since that commit; it
 has not been detailed-routed.
 
 9. Next

@@ -107,7 +107,8 @@ typical-only view and are estimates.
   (top_route_4 stalled in detailed routing, top_route_5, top_route_6,
   top_route_8 and top_route_11 signed off OPEN, top_route_12 FAIL on a
   stale pending row as above); top_route_12 is the first with clock slew
-  and port register skew met.
+  and port register skew met. The seventh, release_run_1, did not finish
+  its detailed route (above).
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   inserted 111 hold and 23 slew buffers on top_route_12, but the routing of
   their nets stopped twice with DRT-1231 (a pin without access point on a
