@@ -301,3 +301,58 @@ threshold swaps, passed the checks named for R6, R7 and R10 (clock slew
 at SS on one input port path into a late port register of a gated tree,
 a case that no row names. Flat timing and the scan shift simulation ran on
 the same top (runs/top_route_12, section 6).
+
+7. Third clock mending review
+=============================
+
+The clock tree section was reviewed again from the requirements and that
+section alone once the repair on the global routes had changed after
+top_route_12 (15 ps more hold margin for the clk input port paths, slew
+repaired to 40% under the limit) and a delay chain at early clock gates
+had been added. The reviewer ran nothing, and every figure marked as an
+estimate in the cases was worked out by hand. The cases and their state
+after release_run_1 are listed in the following table.
+
+====  ==================================================  ========  ==============================================  ======================
+Case  Failing case                                        Severity  Fix                                             Covered by
+====  ==================================================  ========  ==============================================  ======================
+S1    The steps tune skew around the built port register  serious   Open (cases M1 and R1). The trunk is not        sign-off slack on the
+      mean of about 731 ps, not the plan's 365 ps                   built. The port budgets count from the mean     port paths, hold
+      ceiling, and the 15 ps input hold margin may add              arrival (Integration Notes, section 2.3).       buffer count in the
+      about one buffer to each of about 1,216 clk input             release_run_1's repair added 805 hold buffers   run records
+      bits (estimate).                                              on the global routes.
+S2    A register may lie up to 40 ps either side of the   serious   Done in part. Sign-off holds each port          sign-off port register
+      mean, and the chain's stop rule, 40 ps short of the           register within 50 ps of the mean, so the       skew at SS, TT and FF
+      mean's far side, reads two ways.                              40 ps trigger keeps 10 ps for the estimate's
+                                                                    error. The specification now gives the stop
+                                                                    rule as the gate's latest port register at
+                                                                    most 40 ps after the mean.
+S3    The 365 ps ceiling is worked out for one arrival,   serious   Open (case R1). The budgets count from the      sign-off slack on the
+      and a result register 40 ps after the mean would              mean, so a late register costs its own slack,   result ports
+      miss its output budget; the 45 ps clock-to-output             which sign-off times with the library's
+      is assumed.                                                   figures at the real load.
+S4    A chain delays every register below its gate, but   serious   Open in part. The chain is judged on the gate's sign-off setup and
+      only the gate's port registers are judged; setup              port registers only; the repair rounds that     hold at SS, TT and FF,
+      from them, hold into them and the gate's enable               follow time every path, the gate's enable       flat timing
+      check move with it.                                           included, at SS and FF on the global routes.
+S5    The chains are restitched before the copies, the    serious   Open (case R5). No lockup latch is placed; the  sign-off hold in shift
+      gate chains and the leaf moves; a scan hop into a             flow's constraints leave scan_en free, so the   mode, scan shift
+      delayed gate's flop sees the chain as hold skew               repairs take the shift paths with the           simulation
+      (about 60 ps for three BUFx4f at SS, estimate).               functional ones.
+S6    Each chain assumes 20 ps per BUFx4f at SS and is    serious   Open in part. The 20 ps comes from a first form sign-off port register
+      judged on the global routes only; later leaf                  of the step, which gained 18 to 22 ps per       skew and hold at FF
+      moves shift the mean it was sized to.                         buffer on release_run_1's global routes. No
+                                                                    routed top has the step yet.
+S7    The 15 ps hold margin rests on one path that        serious   Open. A try at 5 ps on release_run_1's global   sign-off hold at SS,
+      sign-off read 14 ps worse, covers only clk input              routes inserted 264 hold buffers against 805;   TT and FF
+      paths, and the ECO's hold step is off.                        the ECO's hold step stays off since its
+                                                                    routing rebuilt the whole top.
+S8    The 40% slew margin applies to every net, though    minor     Open in part. release_run_1's repair inserted   sign-off max slew, own
+      the 1.46 ratio was read on long nets to the slice             1,206 slew buffers (top_route_12: 266). The     SLVT share check
+      pins only; spine buffers and the SLVT share are               SLVT share is checked by an own script on the
+      not measured after the repair.                                final builds, which release_run_1 did not
+                                                                    reach.
+====  ==================================================  ========  ==============================================  ======================
+
+release_run_1 was stopped in detailed routing, so no check named in this
+table ran on a top with these changes (runs/release_run_1).

@@ -643,8 +643,8 @@ top_route_12), and finished by the ECO on the routed top:
 - On the global routes, once the copies stand, each clock gate whose
   earliest port register of clk arrives more than 40 ps before the port
   registers' mean gets a chain of BUFx4f delay buffers at its clock input,
-  one for each 20 ps that takes that register within 40 ps, as long as its
-  latest stays 40 ps short of the mean's far side (added after
+  one for each 20 ps that takes that register within 40 ps, as long as the
+  gate's latest port register stays at most 40 ps after the mean (added after
   release_run_1, judged on its global routes only).
 - On the global routes, a port register of clk whose arrival lies more than
   40 ps from the mean of the port registers joins a leaf net within 60 um

@@ -409,8 +409,8 @@ proc mend_port_skew {clock target radius} {
 # whose earliest port register lies more than the limit (ps) before that
 # mean gets a chain of delay buffers in series at its clock input, beside
 # the gate: as many as take its earliest port register within the limit at
-# the step given (ps per buffer), and no more than keep its latest the
-# limit short of the mean's far side. A first form inserted one buffer at a
+# the step given (ps per buffer), and no more than keep its latest port
+# register at most the limit after the mean. A first form inserted one buffer at a
 # time before the far clock pins' copies and gained 18 to 22 ps per BUFx4f
 # at SS, but the skid gate became early only with the copies. The buffers
 # are made by odb, as the copies are, so the caller legalizes them and

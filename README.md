@@ -291,7 +291,7 @@ input.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
-| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels and `scripts/run_own_checks.sh` (hours) |
+| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records) and `scripts/run_own_checks.sh` (about 5 hours or more; release_run_1 was stopped after 4 h 30 min in the top's detailed route) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
 
 Make `build/` a link to a folder outside the checkout before long runs.
