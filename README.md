@@ -167,7 +167,11 @@ typical-only view and are estimates.
   from the requirements and the specification's clock tree section alone
   (doc/design_review.rst, section 6): of ten cases, one is done (R2), two
   are done or answered in part and the others stay open, among them no
-  lockup latch (R5) and no closing check that stops the flow (R6).
+  lockup latch (R5) and no closing check that stops the flow (R6). The
+  steps as changed after top_route_12 (early gate chains, margins of the
+  repair on the global routes) had a third such review (section 7): of
+  eight cases, one is done in part (the chain's stop rule, S2) and the
+  others are open or open in part, since no routed top has the changes.
 - The in-flight table never holds more than five valid entries
   (specification, section 4.3), so slots 6 and 7 and the full-table stall
   are never used. This is a known weakness of the design.
