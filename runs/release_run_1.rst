@@ -225,9 +225,12 @@ has not been detailed-routed.
 9. Next
 =======
 
-- Find why this build's tree and the flow's global route stage leave
-  394 hold buffers beside the update router's return port registers
-  against 215 in top_route_11's, and route the top again with the early
+- Find why this build's tree stage inserts twice the hold buffers of
+  top_route_11's: its hold repair after the tree (``4_1_cts.log``) found
+  1,831 endpoints below 5 ps, the worst -101.8 ps into the distributor's
+  credit and skid entry 1 registers, and inserted 3,300 buffers (378 of
+  them in the crowded square), where top_route_11's found 2,075 and
+  inserted 1,507 (128 in the square). Then route the top again with the early
   gate step and a hold margin for the input port paths judged by the cell
   count in that square on the global routes before detailed routing
   (with a margin of 5 ps the repair added 206 there, with 15 ps 282).
