@@ -12,7 +12,7 @@ SIGNOFF      = signoff run
 SLICE_CONFIG_TOML = signoff/hiz_slice.toml
 TOP_CONFIG_TOML   = signoff/hiz_top.toml
 
-.PHONY: all ci function early platform model bench test-checks signoff views build-all \
+.PHONY: all ci function early platform model bench test-checks signoff views build-all build-top \
         signoff-slice signoff-top signoff-scripts
 
 all: slice-place top-place
@@ -56,17 +56,26 @@ test-checks:
 # Full build and sign-off
 # ----------------------------------------------------------------------------
 # Every level from the sources to GDS, then the sign-off command at both
-# levels and the project's own scripts. Each step runs even when an earlier
-# sign-off run fails, and the target fails if any of them did.
-SIGNOFF_STEPS = signoff-slice signoff-top signoff-scripts
-
-signoff: build-all
+# levels and the project's own scripts. The slice's sign-off runs beside the
+# top's build, on the cores that the top's detailed route leaves (it takes
+# 12 of them), and its output goes to build/signoff_slice.log. Each sign-off
+# step runs even when another one fails, the top's sign-off only once the
+# top is built, and the target fails if any step did.
+signoff:
+	$(MAKE) slice-final
 	status=0; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; \
+	$(MAKE) signoff-slice > build/signoff_slice.log 2>&1 & slice_pid=$$!; \
+	if $(MAKE) build-top; then $(MAKE) signoff-top || status=1; else status=1; fi; \
+	wait $$slice_pid || status=1; \
+	cat build/signoff_slice.log; \
+	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
 build-all:
 	$(MAKE) slice-final
+	$(MAKE) build-top
+
+build-top:
 	$(MAKE) top-slice-views
 	$(MAKE) top-place
 	$(MAKE) top-cts
