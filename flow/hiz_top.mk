@@ -173,6 +173,14 @@ export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_SCRIPTS)/drt_pre.tcl
 
+# Detailed routing ends after this many passes, with whatever violations
+# are left, so that a run that does not converge still reaches the ECO,
+# the finish and sign-off, which then report the violations. top_route_12
+# routed clean after 8 passes in 1 h 17 min; release_run_1 stood at 7
+# violations from its 16th pass to its 19th, after 3 h 05 min, and was
+# stopped with no routed database.
+export DETAILED_ROUTE_END_ITERATION ?= 20
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
