@@ -14,7 +14,7 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 work=${GATE_SEEDS_WORK:-build/gate_seeds}
 slice_netlist=${SLICE_NETLIST:-build/flow_slice/6_final.v}
 top_netlist=${TOP_NETLIST:-build/flow_top/results/asap7/hiz_top/base/6_final.v}
-jobs=2
+jobs=${GATE_SEEDS_JOBS:-2}
 run_limit=3600
 
 # The seeds of scripts/bench_seeds.sh

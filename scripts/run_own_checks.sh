@@ -53,6 +53,9 @@ run_check signoff_outputs same_netlists
 run_check scan_shift_slice scripts/scan_shift_sim.sh slice "$slice/6_final.v"
 run_check scan_shift_top   scripts/scan_shift_sim.sh top "$top/6_final.v" "$slice/6_final.v"
 run_check fourstate        scripts/fourstate_sim.sh
+# The bench's twelve runs from eight random start states on the final
+# netlists of both levels, the resets at their minimum lengths among them
+run_check gate_seeds env GATE_SEEDS_JOBS=6 scripts/gate_seeds.sh
 
 # ----------------------------------------------------------------------------
 # Timing and power across the levels
