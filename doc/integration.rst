@@ -18,12 +18,16 @@ macro set that it reads from the kit, and a check confirms that no netlist,
 macro list or GDS refers to it.
 
 Figures in these notes are measured on the routed databases and name their
-run. Top figures come from run top_route_12, the routed top after its
-threshold-swap ECO (sign-off output in build/signoff/hiz_top), except where a
-figure names top_route_11, whose placement and tree top_route_12 kept; slice
-figures come from run slice_route_4 (build/signoff/hiz_slice), which signs off. The
-top of top_route_12 does not meet hold (one input port path, -4.3 ps at SS)
-and max slew (14 pins at SS), so it is not signed off. Every timing, power and IR-drop figure that involves the SRAM
+run. Top and slice figures come from run release_run_2, the release build:
+one ``make signoff`` from a clean checkout at commit 90e3cba, with the
+top's threshold-swap ECO (sign-off outputs in build/signoff/hiz_top and
+build/signoff/hiz_slice), except where a figure names another run. The
+slice signs off. The top does not: its sign-off misses setup by 36.9 ps
+at SS on one input port path into a clock gate enable, hold by up to
+25.2 ps at FF on 12 input port paths, the port register skew limit by
+7.8 ps, the register clock slew limit at TT on 10 pins and the max slew
+limit on 5 pins at SS (README, open items). Every timing, power and
+IR-drop figure that involves the SRAM
 rests on its typical-only model and is an estimate (section 6). The tables of
 pins, scan chains, slice and bank places, feedthrough stages and clock
 arrivals are printed from the databases by scripts/integration_figures.tcl.
@@ -38,7 +42,7 @@ Every signal pin of hiz_top is listed in the following table, by edge, with
 its layer and the span of its pin centres along the edge. Coordinates are in
 um from the lower left corner of the block in R0, so a west or east pin is
 given by y and a north or south pin by x. The pins were read from the routed
-database (run top_route_12).
+database (run release_run_2).
 
 =====  =================  ===  =======  =================
 Edge   Pins               Dir  Layer    Span (um)
@@ -167,31 +171,32 @@ registers are not part of that mean. Sign-off requires every port register to
 arrive within 50 ps of the mean. The chip's tree must therefore deliver each
 clock to the registers of the neighbouring blocks later than to the pin of
 hiz_top by that mean arrival, and the pin is balanced as a sink with that
-insertion delay. The latency is 695.4 ps at SS, 516.2 ps at TT and 415.3 ps at
-FF for clk, and 211.7 ps, 154.5 ps and 123.6 ps for reg_clk. The arrivals were
-taken on the routed database with the sign-off parasitics (run top_route_12)
+insertion delay. The latency is 723.7 ps at SS, 538.1 ps at TT and 433.5 ps at
+FF for clk, and 203.8 ps, 148.3 ps and 118.4 ps for reg_clk. The arrivals were
+taken on the routed database with the sign-off parasitics (run release_run_2)
 and are given in the following table, where the last four columns give the
 count and the mean, earliest and latest arrival of the port registers.
 
 =======  ======  ===================  ==============  ========  ========  ========
 Clock    Corner  Mean, all registers  Port registers  Mean      Minimum   Maximum
 =======  ======  ===================  ==============  ========  ========  ========
-clk      SS      695.4 ps             2,350           695.4 ps  659.5 ps  733.7 ps
-clk      TT      516.2 ps             2,350           517.2 ps  493.5 ps  548.5 ps
-clk      FF      415.3 ps             2,350           417.0 ps  399.3 ps  450.0 ps
-reg_clk  SS      211.7 ps             74              211.2 ps  202.2 ps  219.4 ps
-reg_clk  TT      154.5 ps             74              154.0 ps  147.3 ps  159.7 ps
-reg_clk  FF      123.6 ps             74              123.1 ps  117.8 ps  128.1 ps
+clk      SS      723.7 ps             2,350           729.4 ps  695.7 ps  781.5 ps
+clk      TT      538.1 ps             2,350           543.3 ps  515.2 ps  586.0 ps
+clk      FF      433.5 ps             2,350           438.9 ps  413.4 ps  477.9 ps
+reg_clk  SS      203.8 ps             74              204.7 ps  195.4 ps  211.5 ps
+reg_clk  TT      148.3 ps             74              148.8 ps  143.3 ps  153.5 ps
+reg_clk  FF      118.4 ps             74              118.7 ps  114.8 ps  122.2 ps
 =======  ======  ===================  ==============  ========  ========  ========
 
-The port registers of clk lie within 38.3 ps of their mean at SS (the latest
-at +38.3 ps, the earliest at -35.9 ps), 31.3 ps at TT and 33.0 ps at FF, all
-within the 50 ps limit, and the reg_clk port registers are within 10 ps of
-their mean at every corner (this table). Sign-off read the same spread as
-38.3, 32.3 and 34.7 ps, and no register clock pin over the 60 ps slew limit
-at TT, the worst at 43.9 ps (run top_route_12). In top_route_11 the latest
-port register arrived 56.6 ps after the mean at SS, and 61 register clock
-pins exceeded the slew limit.
+Against the mean of all registers, the port registers of clk arrive from
+-28.0 to +57.8 ps at SS, -22.9 to +47.9 ps at TT and -20.1 to +44.4 ps at
+FF (this table), and the reg_clk port registers lie within 10 ps of their
+mean at every corner. Sign-off read the same +57.8 ps at SS, with 9 of the
+2,349 port registers of clk over the 50 ps limit, the latest
+u_upd_router.g_return[1].data_pin_q[11], and 10 register clock pins over
+the 60 ps slew limit at TT,
+the worst at 77.2 ps (run release_run_2). In top_route_12 the spread was
+38.3 ps and the worst clock slew 43.9 ps.
 
 2.4 Resets and start-up
 -----------------------
@@ -240,25 +245,26 @@ spine, centred at one quarter, one half and three quarters of the core width
 (x = 175.4, 348.7 and 522.0 um). A fence binds the stage's 576 flops and lets
 other cells share its area. Global placement did not hold the fences, and the
 routed top draws the three stages together, with their flops at a mean x of
-367.2, 422.2 and 478.2 um. Only 74 of the 1,728 stage flops stand inside their
+382.6, 442.1 and 489.3 um. Only 140 of the 1,728 stage flops stand inside their
 fence. The place of each stage in the routed database is given in the
-following table, as the centres of its 576 flops (run top_route_12, whose
-placement is top_route_11's).
+following table, as the centres of its 576 flops (run release_run_2).
 
 =====  =====================  =====  ===============  ===============  ===========  ===============  ========
 Stage  Register               Flops  Fence x (um)     Flops at x (um)  Mean x (um)  Flops at y (um)  In fence
 =====  =====================  =====  ===============  ===============  ===========  ===============  ========
-1      stage_quarter_q        576    169.446-181.446  256.527-509.139  367.160      116.505-169.425  0
-2      stage_half_q           576    342.732-354.732  325.809-523.287  422.171      116.235-169.695  33
-3      stage_three_quarter_q  576    516.018-528.018  377.703-527.553  478.219      116.235-169.695  41
+1      stage_quarter_q        576    169.446-181.446  249.777-530.793  382.599      116.235-169.695  0
+2      stage_half_q           576    342.732-354.732  323.703-535.437  442.099      116.235-169.695  21
+3      stage_three_quarter_q  576    516.018-528.018  368.145-539.541  489.276      115.965-169.695  119
        (named after ft_out)
 =====  =====================  =====  ===============  ===============  ===========  ===============  ========
 
 The first stage is the input register of ft_in and the third the output
 register of ft_out, so the input and output budgets of 400 ps cover the wire
 from the pin to the stage. The third stage stands about 220 um from the east
-edge on average. Every output of the block meets setup, and the worst output
-path, to ft_out[547], has 114.4 ps of slack at SS (run top_route_11).
+edge on average. Every output of the block meets setup at SS: the one
+setup miss of release_run_2's sign-off is the input path from res0_ready
+to a clock gate's enable (section 2.2). In top_route_11 the worst output
+path, to ft_out[547], had 114.4 ps of slack at SS.
 
 2.6 Scan
 --------
@@ -270,7 +276,7 @@ leaves (TOP_SCAN_RESTITCH), which keeps the chain's flops and ports. No lockup
 latch is placed. scan_out is tied to 0 in the RTL and scan_in is unused there.
 The chains are listed in the following table. The lengths were counted by
 tracing each chain from its scan_in pin to its scan_out pin in the final
-databases (runs top_route_12 and slice_route_4) and agree with the stitch
+databases (run release_run_2) and agree with the stitch
 reports of the flows.
 
 ==============  ======================  =======  ==========  ==============
@@ -372,7 +378,7 @@ Bank  Instance in slice s               Row 0             Row 255
 
 In each slice the banks stand in one row along the edge away from the spine,
 in pairs that face a shared pin channel, as the following table shows in
-slice coordinates (run slice_route_4).
+slice coordinates (run release_run_2).
 
 ====  ===============  ============  ===========  ============
 Bank  x (um)           y (um)        Orientation  Pins facing
@@ -528,11 +534,11 @@ power comes from its model, so all figures are estimates.
 ==============================  =========  =================================================  ===============
 Part                            Power      Content                                            Run
 ==============================  =========  =================================================  ===============
-Top's own cells                 34.0 mW    internal 14.3 mW, switching 19.6 mW,               top_route_11
-                                           leakage 0.10 mW
-Each slice                      48.19 mW   of which 42.6 mW in its eight SRAM macros          slice_route_4
-Eight slices                    385.5 mW   eight times the slice's own figure                 top_route_11
-Block                           419.5 mW   about 0.60 A at 0.7 V                              top_route_11
+Top's own cells                 35.3 mW    internal 15.1 mW, switching 20.1 mW,               release_run_2
+                                           leakage 0.11 mW
+Each slice                      48.19 mW   of which 42.6 mW in its eight SRAM macros          release_run_2
+Eight slices                    385.5 mW   eight times the slice's own figure                 release_run_2
+Block                           420.8 mW   about 0.60 A at 0.7 V                              release_run_2
 ==============================  =========  =================================================  ===============
 
 4.3 IR-drop share
@@ -548,9 +554,9 @@ package, are given in the following table.
 ================================  ==============  ==============  ===============================
 Item                              VDD             VSS             Source
 ================================  ==============  ==============  ===============================
-Slice                             0.36% (2.5 mV)  0.39% (2.7 mV)  run slice_route_4
-Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run top_route_12
-Sum of the levels                 1.63%           1.78%           scripts/ir_sum.py, top_route_12
+Slice                             0.36% (2.5 mV)  0.39% (2.7 mV)  run release_run_2
+Top                               1.27% (8.9 mV)  1.39% (9.7 mV)  run release_run_2
+Sum of the levels                 1.63%           1.78%           scripts/ir_sum.py, release_run_2
 Left to the chip, of 3%           1.37% (9.6 mV)  1.22% (8.6 mV)  3% less the sum
 ================================  ==============  ==============  ===============================
 
@@ -563,9 +569,9 @@ are over u_slice5 for VDD and over u_slice1 for VSS.
 5.1 Placement
 -------------
 
-hiz_slice measures 165.024 x 110.970 um (run slice_route_4). It is placed in
+hiz_slice measures 165.024 x 110.970 um (run release_run_2). It is placed in
 R0 in the south row and in MX in the north row, so that its pins face the
-spine. The places are given in the following table (run top_route_11).
+spine. The places are given in the following table (run release_run_2).
 
 ========  ===========  ==================  ==================
 Instance  Orientation  Lower left (um)     Upper right (um)
@@ -727,6 +733,5 @@ yosys                           each power-aware netlist, every cell and macro o
 ==============================  ==============================================================
 
 The model's port timing agreed with the routed top within the tolerance of
-4 ps at all three corners, 8,176 port figures each and none over, within
-1.8 ps at worst (make views on the top of run top_route_12 after its ECO). These views are of a top that
-is not signed off.
+4 ps at all three corners, 1.47 ps at worst (make views on the build of
+run release_run_2). These views are of a top that is not signed off.

@@ -265,3 +265,13 @@ A dash means that the stage was not reached.
      - slice: drc passes; top: 7 router violations when stopped
      - 1,206 slew and 805 hold buffers in the top's repair on the global routes
      - release_run_1.rst
+   * - release_run_2
+     - hiz_slice, hiz_top
+     - make signoff from a clean checkout at 90e3cba (release 1.0), with the slice's sign-off beside the top's build and the detailed route bounded at 20 passes; slice SIGNOFF PASS, top SIGNOFF FAIL on slack, clocks and electrical; own scripts 11 of 12 (flat timing fails); make views
+     - slice +4.0; top -36.9 (1 endpoint)
+     - top -36.9 (1 endpoint)
+     - slice +25.2 SS, +10.3 FF; top -14.0 SS, -25.2 FF (12 endpoints)
+     - 0 (global route)
+     - 0 router violations after 8 passes; drc and lvs pass at both levels; top: 5 slew misses, port register skew 57.8 ps, clock slew 77.2 ps at TT
+     - top 40,362 placed cells; 1,777 hold buffers from the tree, 18 on the global routes; 728 threshold swaps and 21 of clock cells
+     - release_run_2.rst

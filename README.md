@@ -12,169 +12,166 @@ register block and a 576-bit feedthrough, around eight hardened slices of
 banks, because the new SRAM release withdraws the 256x128 macro. The target is
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top, run top_route_12](runs/pictures/top_route_12.png)
+![Routed top, run release_run_2](runs/pictures/release_run_2.png)
 
 ## Status
 
+**Release 1.0 is commit 90e3cba.** It was built and run through sign-off by one
+`make signoff` from a clean checkout with an empty build folder, run
+release_run_2 (runs/release_run_2), and every figure below, the picture
+above, the open items and `signoff/pending` come from that run unless a
+row names another. The commits after 90e3cba change only this README,
+the records, `signoff/pending`, `runs/signoff.csv` and the documents.
+
+- The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
+  (27 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
+- The top (hiz_top), and with it the design as a whole, is **not signed
+  off**: SIGNOFF FAIL with 25 checks passed and three failed, slack,
+  clocks and electrical. Setup misses by 36.9 ps at SS on one input port
+  path into a clock gate's enable, hold by up to 25.2 ps at FF on 12 input
+  port paths into the update router's return 1 port registers, the port
+  register skew limit by 7.8 ps, the register clock slew limit at TT on 10
+  pins and the max slew limit at SS on 5 pins (Open items, with causes).
+  The top's DRC, LVS, routing, IR drop, power, gate-level simulation,
+  equivalence, coverage and mutant checks pass. These misses stand in
+  `signoff/pending`; the run itself had no top rows there, so its verdict
+  reads FAIL rather than OPEN.
+- Of the project's own scripts on that build, 11 of 12 pass; flat timing
+  fails on the same setup path (-36.9 ps) and on hold (-20.1 ps at SS,
+  -24.8 ps at FF).
+- `make views` on that build wrote 35 views in 12 minutes, each read by
+  its consumer, and the top's Liberty models matched the routed top's port
+  timing within 1.47 ps at all three corners (tolerance 4 ps). They are
+  views of a top that is not signed off.
+
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
-simulation code changed: the checks of every unit now arm after eight cycles
-of reset (commit dabc91f).
+simulation code changed: the checks of every unit now arm after eight
+cycles of reset (commit dabc91f).
 
-`make signoff` was started for the first time as one command from a clean
-checkout with an empty build folder (run release_run_1, commit 912feb9),
-and was stopped in the top's detailed routing:
-
-- The slice (hiz_slice) of that build passes the full sign-off run with
-  `--record`, run by hand on that build while the top was routed:
-  **SIGNOFF PASS** at the slice level (setup +4.0 ps, hold +10.4 ps at
-  FF; runs/release_run_1, section 6), as slice_route_4 did before.
-- The top (hiz_top) of that build did not finish. Its detailed route
-  stood at 7 violations after 19 passes and 3 h 05 min and was stopped,
-  so that the session could end with its results recorded. After the
-  tenth pass, 100 of its 104 violations lay in one 20 um square beside
-  the update router's return port registers, which held 574 hold buffers
-  against 324 in top_route_12: 394 from the tree and the flow's global
-  route stage, the rest from the repair on the global routes with its
-  larger hold margin for the input port paths. The build has no routed
-  top, so no top sign-off, no own checks and no views came from it.
-- The latest top that went through sign-off is top_route_12 (flow at
-  commit 3a2f6d7, built stage by stage, not by one `make signoff`): it is
-  **not signed off**, with SIGNOFF FAIL where every item but two classes
-  passes. Hold misses by 4.3 ps at SS (3.3 ps at TT, 4.1 ps at FF) on one
-  input port path, and 14 pins exceed the slew limit at SS. Setup
-  (+12.9 ps), clock slew and port register skew pass there.
-
-The design as a whole is **not signed off**, and release 1.0 has not been
-named: the one clean `make signoff` that it needs has not reached the
-end. Since release_run_1, commit 5fb0e93 adds delay buffers at clock gates
-whose port registers all arrive early, judged on that run's global routes
-only (port register spread 71.6 to 45.5 ps); no routed top has it yet.
+The top has had eight attempts at a routed top since the slice
+views changed (top_route_4, 5, 6, 8, 11 and 12, release_run_1 and
+release_run_2; records in runs/), six of which ran through sign-off.
+Each miss above had at least three
+attempts with their records. The best top so far on timing was
+top_route_12 (setup +12.9 ps, hold -4.3 ps at SS, port skew and clock
+slew met, built stage by stage); the same flow gives a different top
+from run to run, since the slice's detailed route does not repeat
+exactly and the top's timing-driven placement follows the slice's timing
+views (runs/release_run_2, section 3).
 
 ## Targets
 
-The following table compares the targets with the figures measured so far.
-Slice timing comes from the sign-off run of release_run_1's slice (commit
-912feb9), top figures from the sign-off run of top_route_12 after its
-threshold-swap ECO (flow at commit 3a2f6d7); the other rows name their
-runs. Paths through the SRAM model rest on its
-typical-only view and are estimates.
+The following table compares the targets with the figures of
+release_run_2 (commit 90e3cba); rows that name another run come from it.
+Paths through the SRAM model rest on its typical-only view and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | bench, workload (RTL) |
-| Request to result without contention | at most 8 cycles | 8 | bench, latency (RTL) |
-| Setup at SS, 5% OCV, slice | 0 ps | +4.0 ps (extracted, signed off); +4.8 ps in slice_route_4 | release_run_1 |
-| Hold at SS and FF, slice | 0 ps | +25.3 ps at SS, +10.4 ps at FF | release_run_1 |
-| Setup at SS, 5% OCV, top | 0 ps | +12.9 ps after the ECO (-63.9 ps in the ECO's own extraction before it); +6.4 ps in top_route_11 | top_route_12 |
-| Hold at SS and FF, top | 0 ps | -4.3 ps at SS, -4.1 ps at FF (1 endpoint); +10.8 and -21.1 ps (20 endpoints at FF) in top_route_11 | top_route_12 |
+| Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | release_run_2, bench (RTL) |
+| Request to result without contention | at most 8 cycles | 8 | release_run_2, bench (RTL) |
+| Setup at SS, 5% OCV, slice | 0 ps | +4.0 ps | release_run_2 |
+| Hold at SS and FF, slice | 0 ps | +25.2 ps at SS, +10.3 ps at FF | release_run_2 |
+| Setup at SS, 5% OCV, top | 0 ps | **-36.9 ps** on 1 endpoint (res0_ready into u_res_merge.g_port[0].u_port_gate); +12.9 ps in top_route_12 | release_run_2 |
+| Hold at SS and FF, top | 0 ps | **-14.0 ps** at SS, **-25.2 ps** at FF (12 endpoints at FF, rbe1_data into u_upd_router.g_return[1].data_pin_q); -4.3 ps at SS in top_route_12 | release_run_2 |
+| Port register skew, top | at most 50 ps | **57.8 ps** at SS (9 of 2,349 registers over); 38.3 ps in top_route_12 | release_run_2 |
+| Register clock slew at TT, top | at most 60 ps | **77.2 ps** (10 pins over); 43.9 ps in top_route_12 | release_run_2 |
+| Max slew at SS, top | 0.32 ns | **0.374 ns** on u_slice3/req0_data[60] (5 pins over) | release_run_2 |
+| Flat timing across the levels | 0 ps | **setup -36.9 ps, hold -20.1 ps** at SS and -24.8 ps at FF | release_run_2, scripts/flat_timing.sh |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
-| Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | top_route_2, own channel check |
-| SLVT share of instances | at most 35% | slice 16.96%, top 8.40%, whole design 15.97% (52,960 of 331,568) | top_route_12 after its ECO, scripts/slvt_share.tcl |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | slice_route_4, top_route_12, scripts/ir_sum.py |
-| Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | own check on both levels |
-| Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | slice_route_3 |
-| Top cells of its own | about 17,000 | 20,614 synthesized | top_route_11 |
-| Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1) | top_route_3 |
+| Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | release_run_2, own channel check |
+| SLVT share of instances | at most 35% | slice 16.96%, top 7.47%, whole design 15.81% (52,768 of 333,746) | release_run_2, scripts/slvt_share.tcl |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | release_run_2, scripts/ir_sum.py |
+| Power on the workload, TT | (none) | 420.8 mW for the block, 48.19 mW a slice | release_run_2 |
+| Withdrawn macro in netlists, macro lists, GDS | none | none in any netlist, LEF, GDS or the platform copy | release_run_2, own check |
+| Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | release_run_2 |
+| Top cells of its own | about 17,000 | 20,614 synthesized, 40,362 placed | release_run_2 |
+| Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1), 199,802.5 um2 | release_run_2 |
 
 ## Open items
 
-- The one clean `make signoff` (release_run_1, commit 912feb9) was stopped
-  in the top's detailed routing after 19 passes at 7 violations, 100 of
-  the 104 of its tenth pass in one 20 um square of the spine beside the update
-  router's return port registers (runs/release_run_1, section 5), where
-  574 hold buffers stood against 324 in top_route_12, 394 of them placed
-  before the repair on the global routes. Its repair on the
-  global routes also left the port registers of clk spread 71.6 ps from
-  their mean (427 beyond 40 ps), since a far clock pin copy had made a
-  whole clock gate's tree early; the early gate step of commit 5fb0e93
-  brings that to 45.5 ps on the same database but is not routed yet.
-  Release 1.0 waits for a clean `make signoff` that reaches the end.
+- The top is not signed off (release_run_2, section 6). Each miss, its
+  figure and its cause as read from the sign-off paths:
+  - Setup -36.9 ps at SS on one endpoint, the path from res0_ready into
+    the result merge's port 0 clock gate enable
+    (u_res_merge.g_port[0].u_port_gate.u_icg/ENA). The input budget of
+    500 ps counts from the reference register's clock arrival (0.768 ns),
+    and the gate's clock pin arrives 202 ps before it, above the gate's own
+    tree, so the path (133 ps) and the gate's setup (73 ps) do not fit.
+    The repair on the global routes ended at +0.7 ps of setup at SS
+    against its 25 ps target; which path was worst there was not read.
+    top_route_12 met setup (+12.9 ps).
+  - Hold -14.0 ps at SS, -14.1 ps at TT and -25.2 ps at FF on 12
+    endpoints (at FF), input port paths from rbe1_data into the update
+    router's return 1 port registers (u_upd_router.g_return[1].data_pin_q).
+    That gate's tree arrives late after detailed routing, and the ports'
+    minimum input delay of 0 counts from the mean. The repair on the
+    global routes had repaired these paths with 15 ps more hold margin;
+    the routed top took more than that back. The same class missed in
+    top_route_11 (-21.1 ps at FF) and top_route_12 (-4.3 ps at SS).
+  - Port register skew 57.8 ps at SS against 50 ps, 9 of 2,349 port
+    registers of clk, the latest u_upd_router.g_return[1].data_pin_q[11]:
+    the same late tree. The ECO's 21 clock cell swaps did not bring it
+    in. top_route_12 met it (38.3 ps).
+  - Register clock slew 77.2 ps at TT against 60 ps on 10 pins, the
+    worst u_upd_router.g_return[0].valid_q[1]/CLK; the cause was not
+    analysed. top_route_12 met it (43.9 ps).
+  - Max slew at SS on 5 pins, the worst u_slice3/req0_data[60] at
+    0.374 ns against 0.32 ns, on long nets from the distributor to the
+    slices, which the repair on the global routes had left 40% under the
+    limit (top_route_12: 14 pins).
+  - Flat timing (scripts/flat_timing.sh) fails on the same paths: setup
+    -36.9 ps at SS, hold -20.1 ps at SS and -24.8 ps at FF, in both modes.
+- The top's timing differs from run to run. This run's slice has the same
+  placed database as release_run_1's and a different routed one (the
+  slice's detailed route does not repeat exactly), so its timing views
+  differ by tenths of a ps, and the top's timing-driven placement, tree
+  and repair follow them: the tree stage's hold buffers were 3,300 in
+  release_run_1 and 1,777 here. Not fixed.
+- Detailed routing of the top ends after 20 passes (DETAILED_ROUTE_END_ITERATION).
+  release_run_2 routed clean after 8; release_run_1, which had no bound,
+  was stopped at 7 violations after 19. A route that reaches the bound
+  goes on with its violations, which DRC and LVS then report.
 - Port nets from the north and south pins run down the channels on M3 or
   M5 rather than over the slices on M7, by the global router's own choice
-  (also with `-resistance_aware`); that is the cause of their slew misses
-  (rbe1_data[44]: 4.9 kOhm and 32 fF in sign-off's extraction). A global
+  (also with `-resistance_aware`; runs/release_run_1, section 7). A global
   route with no capacity on M2 to M6 along the north and south edges did
   not finish in 30 minutes. Not fixed.
-- The top's sign-off run fails (runs/top_route_12, after its
-  threshold-swap ECO), and each miss stands in `signoff/pending`. Hold
-  misses by 4.3 ps at SS, 3.3 ps at TT and 4.1 ps at FF on one endpoint,
-  rbe1_data[32] into u_upd_router.g_return[1].data_pin_q[32], an input
-  port path whose two cells are already of the slowest flavour, so the
-  swaps cannot add the 4.3 ps. 14 pins exceed the 0.32 ns slew limit at SS
-  (place26851/A 0.361 ns), on long nets from the update router to the
-  slices and on port nets from the north and south pins. This is the sixth
-  recorded attempt at the routed top since the slice views changed
-  (top_route_4 stalled in detailed routing, top_route_5, top_route_6,
-  top_route_8 and top_route_11 signed off OPEN, top_route_12 FAIL on a
-  stale pending row as above); top_route_12 is the first with clock slew
-  and port register skew met. The seventh, release_run_1, did not finish
-  its detailed route (above).
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
-  inserted 111 hold and 23 slew buffers on top_route_12, but the routing of
-  their nets stopped twice with DRT-1231 (a pin without access point on a
-  net that kept its wire), and its third try, with the nets of all four
-  pins, routed clean from about 32,000 first-pass violations, as a full
-  detailed route does, and its extraction read
-  setup -97.6 ps, hold -28.2 ps at FF and 62 slew misses, which the final
-  swaps could not take back (runs/top_route_12, section 4). That build was
-  not signed off, and `make top-eco` now runs the step only with
-  TOP_ECO_HOLD=1, so that it ends after the swaps, as the top of
-  top_route_12 that went through sign-off did. A try of its routing with
-  the guides of every net that keeps its wires removed still reported
-  22,703 violations at 60% of its first pass, as a full route does, and
-  was stopped (runs/release_run_1, section 7). The placing ECO
-  (`make top-eco-place`) degraded the
-  nets that it routed again in the same way (runs/top_eco_8).
+  is off by default: on top_route_12 the routing of its new buffers' nets
+  started from about 32,000 violations, as a full detailed route does, and
+  its extraction read setup -97.6 ps (runs/top_route_12, section 4); a try
+  with the guides of every kept net removed behaved the same
+  (runs/release_run_1, section 7). So the top's ECO has threshold swaps
+  only, and the last misses above were not mended on the routed database.
+- The early gate step in the tree stage, before its hold repair, was
+  tried on release_run_1's placement and left out: the repair on the
+  global routes then inserted 1,997 hold buffers against 776
+  (runs/release_run_2, section 2).
 - The scan chains are put in clock leaf order after the tree
-  (flow/top/scan_restitch.tcl, on since top_route_11). No lockup latch is
-  placed.
+  (flow/top/scan_restitch.tcl). No lockup latch is placed.
 - Clock gate cloning before the tree (flow/top/clock_gates.tcl,
-  TOP_GATE_CLONE_LIMIT, off by default) was judged at the tree only
-  (runs/top_cts_7): it took register clock pins more than 50 ps from the
-  mean from 751 to 466 and clock slew misses from 69 to 13 in the flow's
-  estimate, but setup after the tree's repair from -4.0 to -73.0 ps. It has
-  not been globally routed.
-- The repair on the global routes moved three port registers in
-  top_route_12 (all below one clock gate, to the sibling copy of their
-  leaf buffer); the ECO's port register moves (TOP_ECO_PORT_MOVES) stay
-  off. Port register skew was brought from 53.1 to 38.2 ps at SS in the
-  ECO's own extraction by 54 threshold swaps of clock cells
-  (flow/top/clock_flavours.tcl), not by moves.
-- Flat timing misses on top_route_12 after its ECO on hold only (-3.9 ps
-  at SS, -3.8 ps at FF, in both modes), on the same input port path as the
-  top's sign-off (within 0.4 ps). Its setup passes at +4.1 ps at SS into
-  u_slice3, where the top's sign-off with the slice views reads +12.9 ps:
-  flat timing still reads that path class about 9 ps worse, and the ECO's
-  setup margin of 15 ps covers it.
-- top_route_4, at the stock placement density, did not finish detailed
-  routing: the placer had gathered the units that talk to all eight slices
-  in the spine's centre at 55 to 80% of each 10 um bin. Since top_route_5
-  the top is placed at a density of 0.35 and repaired on its global routes
-  before detailed routing, and both later builds routed clean.
+  TOP_GATE_CLONE_LIMIT) is off; it was judged at the tree only
+  (runs/top_cts_7), where setup after the tree's repair fell from -4.0 to
+  -73.0 ps. The ECO's port register moves (TOP_ECO_PORT_MOVES) stay off.
 - The clock plan of the specification (section 8.1) is written and
   reviewed (doc/design_review.rst, section 4) but its trunk is not built.
   The top's tree is the tree builder's, mended by the steps that the
-  specification lists (section 8.1), and still balances its flops against the
-  slices through about 15 delay buffers (694.4 ps mean arrival at SS in
-  top_route_11). The
-  mending steps were reviewed on their own (doc/design_review.rst,
-  section 5): of ten cases, one is fixed (no feed above a clock gate) and
-  the others are open or done in part, among them the driver copies'
-  load (M9). The top still runs the stock flow's stages with
-  hooks, not stages of its own; its pins stand over the slices, and its
-  feedthrough stages sit in the spine's centre, not at their fences.
-- The clock mending steps as changed for top_route_12 were reviewed again
-  from the requirements and the specification's clock tree section alone
-  (doc/design_review.rst, section 6): of ten cases, one is done (R2), two
-  are done or answered in part and the others stay open, among them no
-  lockup latch (R5) and no closing check that stops the flow (R6). The
-  steps as changed after top_route_12 (early gate chains, margins of the
-  repair on the global routes) had a third such review (section 7): of
-  eight cases, one is done in part (the chain's stop rule, S2) and the
-  others are open or open in part, since no routed top has the changes.
+  specification lists (section 8.1), and still balances its flops against
+  the slices through about 15 delay buffers (723.7 ps mean arrival at SS).
+  The top still runs the stock flow's stages with hooks, not stages of
+  its own; its pins stand over the slices, and its feedthrough stages sit
+  in the spine's centre, not at their fences (140 of 1,728 stage flops in
+  their fences).
+- The clock mending steps had three reviews from the requirements and the
+  specification alone (doc/design_review.rst, sections 5 to 7). Of their
+  28 cases, two are done (M5, R2), five are done or answered in part (M9,
+  R1, R3, R8, S2) and the others stay open, among them no lockup latch
+  (R5) and no closing check that stops the flow (R6).
 - The in-flight table never holds more than five valid entries
-  (specification, section 4.3), so slots 6 and 7 and the full-table stall
-  are never used. This is a known weakness of the design.
+  (specification, section 4.3, which gives the bound from the pipeline's
+  schedule), so slots 6 and 7 and the full-table stall are never used.
+  This is a known weakness of the design.
 - Mutants: top 30 of 30 and 20 of 20, slice 27 of 30 and 18 of 20. The
   slice survivors (the input-valid term of drained, the pipeline-empty term
   of issue, the store-busy term of return issue, and slot 6's user count and
@@ -191,43 +188,31 @@ typical-only view and are estimates.
   a read returns reset values, where the specification says that csr_ack
   is not given while rst_n is low. The testbench accepts both. The RTL is
   frozen and has not been changed.
-- The integration notes' figures come from top_route_12 and slice_route_4,
-  printed by scripts/integration_figures.tcl from the final databases
-  with the project's SDC and sign-off's parasitics at each corner (clock
-  arrivals, pins, scan chains, slice, bank and feedthrough places) and
-  read from their sign-off outputs; the power split, the feedthrough's
-  worst slack and the bump places still name top_route_11, whose
-  placement top_route_12 kept. They are not from a signed-off top or a
-  release build.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
-- The DRC deck of the sign-off command ran on a sample of the slice's
-  windows.
+- The DRC deck of the sign-off command runs on a sample of each level's
+  windows (the top: 406 of 2,030 in release_run_2).
 - OpenROAD's own threshold-swap repair crashed on the routed slice, so the
   slice ECO swaps cells by script.
 
 ## Sign-off and own checks
 
-In the clean checkout of release_run_1, `signoff run
-signoff/hiz_slice.toml --record` on that build's slice gave SIGNOFF PASS
-with 27 checks passed (the lock check is not applicable outside the
-project's own checkout). Before it, `signoff run signoff/hiz_slice.toml --record` passed in full (28 checks,
-among them gatesim, equiv, rtl, crossings, routing, drc, lvs, ir, power,
-slack, clocks, sdc, exceptions and goals; coverage 100% of lines and
-branches, mutants 90%; run slice_route_4). `signoff run
-signoff/hiz_top.toml --record` gives SIGNOFF FAIL, not signed off (run
-top_route_12 after its threshold-swap ECO), with 26 checks passed, among
-them gatesim, levels, goals, crossings, structure, drc (258 rules), lvs,
-routing, ir, power, equiv, coverage and mutants; slack and electrical are
-open under their pending rows, and clocks failed only on its own pending
-row, which every clock item now passing had made stale (removed since).
+In the clean checkout of release_run_2 (commit 90e3cba), `make signoff`
+ran `signoff run signoff/hiz_slice.toml --record` (SIGNOFF PASS, 27
+checks passed) and `signoff run signoff/hiz_top.toml --record` (SIGNOFF
+FAIL, 25 passed, among them gatesim, levels, goals, crossings, structure,
+drc (258 rules), lvs, routing, ir, power, equiv, coverage and mutants;
+failed: slack, clocks and electrical). The lock check is not applicable
+outside the project's own checkout, where it passes. Their rows in
+`runs/signoff.csv` are that run's.
+
 The project's own scripts cover what the command does not measure, and
 each is seen to fail on its bad input in `scripts/test_checks.sh`:
 
 | Script | Checks |
 |---|---|
 | `scripts/bench_seeds.sh` | every bench run from eight random-initialization seeds (CI) |
-| `scripts/gate_seeds.sh` | the same seeds on both levels' netlists |
+| `scripts/gate_seeds.sh` | the same seeds on both levels' final netlists, the resets at their minimum lengths among them |
 | `scripts/scan_shift_sim.sh` | a pattern through every scan chain of the slice and top netlists |
 | `scripts/fourstate_sim.sh` | no unknown control output after reset, Icarus, top RTL |
 | `scripts/flat_timing.sh` | flat timing of both levels' final netlists and SPEF, every mode and corner |
@@ -239,25 +224,18 @@ each is seen to fail on its bad input in `scripts/test_checks.sh`:
 | `scripts/read_views.tcl`, `read_netlist_views.tcl`, `read_gds_views.py` | each hand-off view read by its consumer, model port timing within 4 ps of the routed top |
 | `scripts/integration_figures.tcl` | the integration notes' pin, chain, slice, bank, feedthrough and clock arrival tables from the built top |
 
-`scripts/run_own_checks.sh` runs them all on the final builds. On the
-slice of slice_route_4 and the top of top_route_12 after its ECO, 9 of 11
-parts passed at first: the sign-off outputs hold the final netlists, scan
-shift passes through all 4 slice chains, four-state simulation passes, the
-IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.97% over
-the whole design, both floorplan checks and the channel check pass, and no
-file (201 of them) names the withdrawn macro. The top's scan shift
-simulation stopped on a clock gate of the L flavour, which the ECO's clock
-cell swaps had made and the simulation models lacked; with its model added
-(tb/scan/scan_cells.v) it passes through all 36 top chains when run alone.
-Flat timing fails on hold only (-3.9 ps at SS, -3.8 ps at FF, on the input
-port path that the top's sign-off reads at -4.3 and -4.1 ps); its setup
-passes (+4.1 ps at SS). `scripts/gate_seeds.sh` passes 96 of 96 runs on the
-slice netlist of slice_route_4 and, with the same model, 96 of 96 on the
-top netlist of top_route_12. `make views` on those builds wrote 35 views
-in 10 minutes, every view read in its consumer, and the top's Liberty
-models matched the routed top's port timing within 1.8 ps at all three
-corners (tolerance 4 ps). These views are of a top that is not signed
-off.
+`scripts/run_own_checks.sh` runs them all on the final builds; in
+release_run_2 11 of its 12 parts passed: the sign-off outputs hold the
+final netlists, scan shift passes through all 4 slice chains and all 36
+top chains, four-state simulation passes, the bench passes 96 of 96 runs
+on each level's netlist, the IR-drop sum is 1.63% on VDD and 1.78% on
+VSS, the SLVT share is 15.81% over the whole design, the floorplan and
+channel checks pass, and no file (201 of them) names the withdrawn macro.
+Flat timing fails (-36.9 ps setup at SS, -20.1 ps hold at SS, -24.8 ps
+at FF). `make views` on that build then wrote 35 views in 12 minutes,
+every view read in its consumer, and the top's Liberty models matched the
+routed top's port timing within 1.47 ps at all three corners (tolerance
+4 ps).
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
@@ -295,7 +273,7 @@ input.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
-| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records) and `scripts/run_own_checks.sh` (about 5 hours or more; release_run_1 was stopped after 4 h 30 min in the top's detailed route) |
+| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
 
 Make `build/` a link to a folder outside the checkout before long runs.
