@@ -127,7 +127,22 @@ TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.
 # extraction read setup -97.6 ps against +13.0 ps after the swaps alone.
 TOP_ECO_HOLD           ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 5
-.PHONY: top-eco-route top-eco-place top-eco-hold
+# With TOP_ECO_FIX = 1, the swaps are followed by the ECO with new and
+# resized cells (flow/top/eco_fix.tcl): late port registers, slow clock
+# pins, clock gate enables, slew and hold, routed again only where pins
+# changed. It is tried again with the nets of the pins that the router
+# stops on (DRT-1231), up to TOP_ECO_FIX_TRIES times; its result is extracted
+# and swapped once more, and written as 5_route.odb.
+export TOP_ECO_FIX                 ?= 1
+export TOP_ECO_FIX_SKEW_PS         ?= 35
+export TOP_ECO_CLOCK_SLEW_PS       ?= 65
+export TOP_ECO_FIX_HOLD_MARGIN_PS  ?= 5
+export TOP_ECO_FIX_PORT_HOLD_PS    ?= 5
+export TOP_ECO_FIX_PIN_HALO_UM     ?= 1.0
+export TOP_ECO_FIX_RETRIES         ?= 4
+TOP_ECO_FIX_TRIES ?= 3
+TOP_ECO_FIX_FILES = $(addprefix $(TOP_RESULTS)/,5_7_eco_fix.odb 5_7_eco_fix.sdc 5_7_eco_fix_extra_pins.txt)
+.PHONY: top-eco-route top-eco-place top-eco-hold top-eco-fix
 top-eco:
 	rm -f $(TOP_ECO_FILES)
 	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_3_fillcell.odb \
@@ -141,6 +156,31 @@ top-eco:
 	if test "$(TOP_ECO_HOLD)" = 1; then \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-hold; \
 	fi
+	if test "$(TOP_ECO_FIX)" = 1; then \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-fix \
+	  || echo "top-eco-fix: FAILED, the top after the swaps alone (5_route.odb) goes on to the finish"; \
+	fi
+
+# The ECO with new cells reads the swapped top (5_route.odb), whose wires
+# are those of the extraction 5_3_fillcell.spef
+top-eco-fix:
+	test -f $(TOP_RESULTS)/5_route.odb
+	test -f $(TOP_RESULTS)/5_3_fillcell.spef
+	rm -f $(TOP_ECO_FIX_FILES)
+	for try in $$(seq 1 $(TOP_ECO_FIX_TRIES)); do \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_FIX_DB=5_route.odb TOP_ECO_FIX_SPEF=5_3_fillcell.spef \
+	    TOP_ECO_FIX_EXTRA=$(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt TOP_ECO_FIX_LOG=$(TOP_LOGS)/5_7_eco_fix_$$try.log \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_$$try && break; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_7_eco_fix_$$try.log | sort -u); \
+	  test -n "$$pins" || exit 1; \
+	  test $$try -lt $(TOP_ECO_FIX_TRIES) || { echo "top-eco-fix: routing stopped on a pin without access point $(TOP_ECO_FIX_TRIES) times"; exit 1; }; \
+	  echo "$$pins" >> $(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt; \
+	done
+	test -f $(TOP_RESULTS)/5_7_eco_fix.odb
+	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_7_eco_fix.odb \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_8_extract
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_DB=5_7_eco_fix.odb TOP_ECO_PORT_MOVES=0 \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_eco_swap
 
 top-eco-hold:
 	test -f $(TOP_RESULTS)/5_route.odb

@@ -45,9 +45,12 @@ proc report_state {label} {
 # the same wire; far pins on both sides of it get a copy per side. A pin
 # behind any other driver (a clock gate) keeps a buffer in series halfway
 # to it. New cells are named with the prefix and
-# legalized by the caller. The count of new cells is returned.
+# legalized by the caller. The count of new cells is returned. With
+# buffers_only, pins behind other drivers are left: the ECO on the routed
+# top (flow/top/eco_fix.tcl) keeps its extraction, which the buffer in series
+# would replace by a placement estimate.
 set ::far_clock_copies {}
-proc split_far_clock_pins {threshold distance prefix} {
+proc split_far_clock_pins {threshold distance prefix {buffers_only 0}} {
   set fixes 0
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -60,6 +63,9 @@ proc split_far_clock_pins {threshold distance prefix} {
     }
     set sink   [[sta::sta_to_db_pin $pin] getInst]
     set source [[sta::sta_to_db_pin $driver] getInst]
+    if {$buffers_only && ![string match BUF* [[$source getMaster] getName]]} {
+      continue
+    }
     lassign [$sink getLocation] sink_x sink_y
     lassign [$source getLocation] source_x source_y
     set far [expr {abs($sink_x - $source_x) + abs($sink_y - $source_y) > $distance * $dbu}]

@@ -1,0 +1,552 @@
+# ============================================================================
+# eco_fix.tcl : top ECO with new and resized cells on the routed database,
+#               routed again only where pins changed
+# ============================================================================
+
+# The threshold swaps (flow/top/eco_swap.tcl) cannot add wire or move a
+# clock arrival. On release_run_2 they left, in the stage's own extraction,
+# which read each item within 1 ps of sign-off:
+# - setup -36.6 ps at SS into the result merge's port 0 clock gate enable
+#   (u_res_merge.g_port[0].u_port_gate.u_icg/ENA), whose clock pin arrives
+#   202 ps before the reference register, while the port registers below
+#   that gate arrive 33 to 38 ps before the mean of the port registers;
+# - hold -25.0 ps at FF from rbe1_data into the update router's return 1
+#   pin registers, nine of which hang 45 um from two copies of a level-1
+#   buffer of their gated tree (grt_clock_16 and grt_clock_17) and arrive
+#   48 to 51 ps after the mean; and the distributor's request valid
+#   registers 60 to 62 ps after it, two of them 75 um from their leaf
+#   buffer, where the repair on the global routes had moved them;
+# - 16 register clock pins over 65 ps at SS (91 ps worst, 77 ps at TT
+#   against the limit of 60 ps), the far pins of two leaf nets whose buffer
+#   stands 60 to 70 um away;
+# - 5 pins over the slew limit of 0.32 ns at SS.
+#
+# This stage mends those classes on the routed top after the swaps
+# (5_route.odb) with the swaps' extraction, in one session:
+#  1. late port registers: the buffer that drives them is fed from the
+#     input net of its own driver, one level up the tree;
+#  2. clock pins over TOP_ECO_CLOCK_SLEW_PS at SS, or over 45 um from their
+#     buffer, get a copy of that buffer beside them (repair_procs.tcl);
+#  3. clock gates whose enable misses setup take the fastest flavour, and,
+#     where that is not enough and their port registers are early, a delay
+#     buffer at their clock input;
+#  4. slew repair to 10% under the limit and hold repair to
+#     TOP_ECO_FIX_HOLD_MARGIN_PS, with the slices' arcs at the early derate
+#     of 0.91 (as in flow/top/grt_repair.tcl).
+# New and resized cells are legalized with every other cell locked. Only the
+# nets whose pins changed, or whose cells moved, lose their wires; the
+# global router routes just those (it leaves routed nets alone), and the
+# detailed router, which finds the other nets routed, routes them in its
+# incremental passes before it mends the remaining markers. A pin without
+# access point (DRT-1231) ends the script with code 3, and top.mk runs it
+# again with that pin's net unrouted too (TOP_ECO_FIX_EXTRA, one pin a
+# line). The result is filled and written as 5_route.odb; top.mk then
+# extracts it and runs the swaps once more.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_ECO_FIX_DB) 5_route.sdc
+set results $::env(RESULTS_DIR)
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set_thread_count $::env(NUM_CORES)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$::env(TOP_ECO_FIX_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+report_state "routed"
+
+set target     $::env(TOP_ECO_FIX_SKEW_PS)
+set clock_slew $::env(TOP_ECO_CLOCK_SLEW_PS)
+set margin     $::env(TOP_ECO_FIX_HOLD_MARGIN_PS)
+
+# ----------------------------------------------------------------------------
+# The database before any change
+# ----------------------------------------------------------------------------
+# Each cell's master and place, and each net's terminals, so that the nets
+# to route again can be found afterwards
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_nets [$net getName] [net_signature $net]
+}
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# 1. Late port registers
+# ----------------------------------------------------------------------------
+# Arrivals at SS against the mean of the clk port registers. A buffer that
+# drives a port register more than the target after the mean is fed from
+# the input net of its driver (a buffer, never a clock gate), which takes
+# that driver's delay and the wire to it out of its path, where its
+# earliest port register then stays within the target before the mean.
+proc retap_late_port_leaves {clock target} {
+  set ports [port_register_pins $clock]
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  utl::report [format "eco_fix.tcl: %d port registers of %s, mean arrival %.1f ps, spread %.1f ps" \
+                 [llength $ports] $clock $mean \
+                 [tcl::mathfunc::max {*}[lmap a $arrivals {expr {abs($a - $mean)}}]]]
+  set late [dict create]
+  foreach pin $ports arrival $arrivals {
+    set driver [clock_balance_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend late [$driver getName] [expr {$arrival - $mean}]
+  }
+  set block [ord::get_db_block]
+  set fed 0
+  dict for {name errors} $late {
+    set latest [tcl::mathfunc::max {*}$errors]
+    if {$latest <= $target} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      utl::report [format "eco_fix.tcl: %s (%s) drives port registers up to %+.1f ps, not a buffer" \
+                     $name [[$inst getMaster] getName] $latest]
+      continue
+    }
+    set input [$inst findITerm A]
+    set parent [clock_balance_driver [$input getNet]]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+      utl::report [format "eco_fix.tcl: %s drives port registers up to %+.1f ps, its driver is no buffer" $name $latest]
+      continue
+    }
+    set gain [expr {[clock_balance_arrival [clock_balance_pin $input]]
+                    - [clock_balance_arrival [clock_balance_pin [$parent findITerm A]]]}]
+    set earliest [tcl::mathfunc::min {*}$errors]
+    if {$earliest - $gain < -$target || $gain < 5.0} {
+      utl::report [format "eco_fix.tcl: %s (port registers %+.1f to %+.1f ps) stays: one level up gains %.1f ps" \
+                     $name $earliest $latest $gain]
+      continue
+    }
+    set source_net [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $source_net
+    incr fed
+    utl::report [format "eco_fix.tcl: %s (port registers %+.1f to %+.1f ps) fed from %s, the input of %s, about %.1f ps earlier" \
+                   $name $earliest $latest [$source_net getName] [$parent getName] $gain]
+  }
+  return $fed
+}
+set fed [retap_late_port_leaves clk $target]
+
+# A buffer whose every load was fed one level up drives nothing: it goes,
+# with its net, and so on up the tree (in release_run_2 the result counter's
+# gated tree lost its level-0 buffer that way).
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend idle $driver $net
+      }
+    }
+    if {[llength $idle] == 0} {
+      return $removed
+    }
+    foreach {inst net} $idle {
+      utl::report "eco_fix.tcl: [$inst getName] drives no load and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+set idle [remove_idle_clock_buffers]
+report_state "$fed late port register buffers fed one level up, $idle idle buffers removed"
+
+# ----------------------------------------------------------------------------
+# 2. Slow and far clock pins
+# ----------------------------------------------------------------------------
+# Only pins behind buffers are split here: the copies are made by odb and
+# need no parasitics estimate. A pin behind a clock gate is reported.
+proc far_gate_pins {threshold distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [clock_balance_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {[get_property $pin slew_max] >= $threshold || abs($x - $dx) + abs($y - $dy) > $distance * $dbu} {
+      utl::report [format "eco_fix.tcl: clock pin %s at %.1f ps behind %s is left" \
+                     [get_full_name $pin] [get_property $pin slew_max] [$driver getName]]
+      incr count
+    }
+  }
+  return $count
+}
+set left [far_gate_pins $clock_slew 45.0]
+set copies [split_far_clock_pins $clock_slew 45.0 eco_clock 1]
+report_state "$copies copies for slow or far clock pins, $left behind other drivers left"
+
+# ----------------------------------------------------------------------------
+# 3. Clock gate enables
+# ----------------------------------------------------------------------------
+# Gates whose enable misses setup at SS by more than minus the margin take
+# the fastest flavour. Where the miss stays, a BUFx4f at the gate's clock
+# input (about 20 ps at SS) delays the gate and its registers, as long as
+# the latest port register below it stays within the target after the mean.
+proc slow_lib_cell {name} {
+  foreach cell [get_lib_cells -quiet */$name] {
+    if {[string match "*_SS_*/*" [get_full_name $cell]]} {
+      return $cell
+    }
+  }
+  return ""
+}
+proc mend_gate_enables {clock setup_margin target} {
+  set block [ord::get_db_block]
+  set ports [port_register_pins $clock]
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  array set below {}
+  foreach pin $ports arrival $arrivals {
+    set gate [clock_balance_gate [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} {
+      lappend below($gate) $arrival
+    }
+  }
+  set changes 0
+  foreach pin [get_pins -hierarchical */ENA] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $setup_margin} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG.*_ASAP7_75t)_(R|L)$} $master -> stem]} {
+      set fast [slow_lib_cell ${stem}_SL]
+      if {$fast ne ""} {
+        replace_cell $cell $fast
+        incr changes
+        utl::report [format "eco_fix.tcl: %s at %.1f ps takes %s: %.1f ps" [$inst getName] $slack \
+                       ${stem}_SL [get_property $pin slack_max]]
+      }
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack >= $setup_margin} {
+      continue
+    }
+    set name [$inst getName]
+    if {![info exists below($name)]} {
+      utl::report [format "eco_fix.tcl: %s at %.1f ps has no port register below it, no delay" $name $slack]
+      continue
+    }
+    set last [expr {[tcl::mathfunc::max {*}$below($name)] - $mean}]
+    if {$last + 22.0 > $target} {
+      utl::report [format "eco_fix.tcl: %s at %.1f ps, its latest port register at %+.1f ps, no delay" $name $slack $last]
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set buffer_name eco_gate_delay_[incr changes]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $buffer_name]
+    [$buffer findITerm A] connect $net
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm Y] connect $new_net
+    $clock_iterm disconnect
+    $clock_iterm connect $new_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::report [format "eco_fix.tcl: %s at %.1f ps, port registers %+.1f to %+.1f ps, delayed by %s: %.1f ps" \
+                   $name $slack [expr {[tcl::mathfunc::min {*}$below($name)] - $mean}] $last $buffer_name \
+                   [get_property $pin slack_max]]
+  }
+  return $changes
+}
+set gate_changes [mend_gate_enables clk $::env(TOP_ECO_SETUP_MARGIN_PS) $target]
+report_state "$gate_changes clock gate changes"
+
+# ----------------------------------------------------------------------------
+# 4. Slew and hold
+# ----------------------------------------------------------------------------
+# The clk input ports whose minimum input delay is 0 in the constraints
+# (as in flow/top/grt_repair.tcl)
+proc port_hold_inputs {} {
+  set ports [get_ports {rast0_valid rast0_data* rast1_valid rast1_data* rbe* res0_ready res1_ready ft_in*}]
+  for {set chain 0} {$chain < 35} {incr chain} {
+    lappend ports [get_ports "scan_in\[$chain\]"]
+  }
+  return $ports
+}
+if {[sta::max_slew_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  report_state "slew repaired"
+}
+set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(TOP_ECO_FIX_PORT_HOLD_PS)}] [port_hold_inputs]
+utl::report [format "eco_fix.tcl: hold with the slices' arcs at 0.91 and the port margin: %.2f ps at fast, %.2f ps at slow" \
+               [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
+repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
+set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
+set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
+report_state "hold repaired"
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and resized cells
+# ----------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master x0 y0
+    utl::report "eco_fix.tcl: $name resized from $master to [[$inst getMaster] getName]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# Nets whose terminals changed, new nets, and the nets of cells that were
+# resized or moved
+set names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    lappend names $name
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+}
+# The net of a pin named as the router names it (brackets escaped)
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set slash [string last "/" $pin]
+  set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 951 "eco_fix.tcl: instance of pin $pin not found"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 952 "eco_fix.tcl: pin $pin has no net"
+  }
+  return [$iterm getNet]
+}
+# Nets whose wires on M1 to M3 pass within the halo (um) of a cell of the
+# given pins. In the first two tries of this stage on release_run_2 the
+# router stopped on the scan pins of registers that had no new or moved
+# cell beside them, and in the second try on a pin whose own net was
+# already among those routed again, so the net of the pin alone does not
+# free it: the wires around it go too.
+proc nets_near_pins {pins halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set boxes {}
+  foreach pin $pins {
+    set slash [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo * $dbu}] [expr {[$box yMin] - $halo * $dbu}] \
+                        [expr {[$box xMax] + $halo * $dbu}] [expr {[$box yMax] + $halo * $dbu}]]
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer ni {M1 M2 M3}} {
+        set last $point
+        continue
+      }
+      if {$last eq ""} {
+        set last $point
+      }
+      lassign $last ax ay
+      lassign $point bx by
+      set last $point
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {max($ax, $bx) >= $x0 && min($ax, $bx) <= $x1 && max($ay, $by) >= $y0 && min($ay, $by) <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+# Nets of the pins that earlier tries stopped on, and those around them
+if {[file exists $::env(TOP_ECO_FIX_EXTRA)]} {
+  set handle [open $::env(TOP_ECO_FIX_EXTRA)]
+  set pins {}
+  foreach pin [split [read $handle] "\n"] {
+    set pin [string trim $pin]
+    if {$pin ne ""} {
+      lappend pins $pin
+      lappend names [[pin_net $pin] getName]
+    }
+  }
+  close $handle
+  set pins [lsort -unique $pins]
+  set near [nets_near_pins $pins $::env(TOP_ECO_FIX_PIN_HALO_UM)]
+  utl::report "eco_fix.tcl: [llength $pins] pins that earlier tries stopped on, [llength $near] nets with wires near them routed again"
+  lappend names {*}$near
+}
+set names [lsort -unique $names]
+set removed 0
+foreach name $names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::report "eco_fix.tcl: [llength $changed] new or resized cells, [llength $names] nets to route, $removed wires removed"
+if {[llength $names] == 0} {
+  utl::report "eco_fix.tcl: nothing changed"
+}
+
+# The placed database before routing, for a look at a pin that the router
+# stops on
+orfs_write_db $results/5_7_eco_fix_placed.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
+source [file join [file dirname [info script]] drt_pre.tcl]
+# A pin without access point (DRT-1231) stops the router; the pins are read
+# from this try's log (TOP_ECO_FIX_LOG), since the error carries only its
+# code. Their nets lose their wires, and global and detailed routing run
+# again in this session, up to TOP_ECO_FIX_RETRIES times. The pins are
+# also written to TOP_ECO_FIX_EXTRA, so that a later try of the script
+# starts with them (top.mk runs it again when it ends with code 3).
+set retries 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_fix_drc.rpt \
+                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    utl::error FLW 953 "eco_fix.tcl: detailed routing stopped: $message"
+  }
+  after 2000
+  set handle [open $::env(TOP_ECO_FIX_LOG)]
+  set text [read $handle]
+  close $handle
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+  set handle [open $::env(TOP_ECO_FIX_EXTRA) a]
+  foreach pin $pins {
+    puts $handle $pin
+  }
+  close $handle
+  if {[llength $pins] == 0 || [incr retries] > $::env(TOP_ECO_FIX_RETRIES)} {
+    utl::report "eco_fix.tcl: a pin had no access point, to be added for the next try"
+    exit 3
+  }
+  set removed 0
+  foreach name [concat [lmap pin $pins {[pin_net $pin] getName}] [nets_near_pins $pins $::env(TOP_ECO_FIX_PIN_HALO_UM)]] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::report "eco_fix.tcl: retry $retries in this session, [llength $pins] pins without access point so far, $removed more wires removed"
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $results/5_7_eco_fix.odb
+orfs_write_sdc $results/5_7_eco_fix.sdc
