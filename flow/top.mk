@@ -132,14 +132,22 @@ TOP_ECO_HOLD_MARGIN_PS ?= 5
 # pins, clock gate enables, slew and hold, routed again only where pins
 # changed. It is tried again with the nets of the pins that the router
 # stops on (DRT-1231), up to TOP_ECO_FIX_TRIES times; its result is extracted
-# and swapped once more, and written as 5_route.odb.
-export TOP_ECO_FIX                 ?= 1
+# and swapped once more, and written as 5_route.odb. It is off: its first
+# full run on release_run_2's routed top (top_eco_9) routed clean but left
+# sign-off worse on every class (setup -67.3 ps, hold -93.9 ps at FF, port
+# skew 98.8 ps), since it had judged its edits with no wire on the changed
+# nets; the stage now estimates them (flow/top/spef_without.py), and on
+# that estimate it still leaves setup -44.6 ps and hold -17.1 ps at FF.
+export TOP_ECO_FIX                 ?= 0
 export TOP_ECO_FIX_SKEW_PS         ?= 35
 export TOP_ECO_CLOCK_SLEW_PS       ?= 65
+export TOP_ECO_CLOCK_FAR_UM        ?= 45
 export TOP_ECO_FIX_HOLD_MARGIN_PS  ?= 5
 export TOP_ECO_FIX_PORT_HOLD_PS    ?= 5
 export TOP_ECO_FIX_PIN_HALO_UM     ?= 1.0
 export TOP_ECO_FIX_RETRIES         ?= 4
+export TOP_ECO_FIX_NO_ROUTE        ?= 0
+export TOP_ECO_FIX_HOLD_ROUNDS     ?= 3
 TOP_ECO_FIX_TRIES ?= 3
 TOP_ECO_FIX_FILES = $(addprefix $(TOP_RESULTS)/,5_7_eco_fix.odb 5_7_eco_fix.sdc 5_7_eco_fix_extra_pins.txt)
 .PHONY: top-eco-route top-eco-place top-eco-hold top-eco-fix

@@ -275,3 +275,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 8 passes; drc and lvs pass at both levels; top: 5 slew misses, port register skew 57.8 ps, clock slew 77.2 ps at TT
      - top 40,362 placed cells; 1,777 hold buffers from the tree, 18 on the global routes; 728 threshold swaps and 21 of clock cells
      - release_run_2.rst
+   * - top_eco_9
+     - hiz_top
+     - ECO with new cells on a copy of release_run_2's routed top (flow/top/eco_fix.tcl, commit eec13f1): routed again only where pins changed, then extracted, swapped, finished and signed off with --only slack,clocks,electrical; SIGNOFF PARTIAL, worse than release_run_2 on every class; the stage is off since
+     - -67.3 (15 endpoints)
+     - -310.8
+     - -36.1 SS, -93.9 FF (161 endpoints)
+     - 0 (503 nets routed)
+     - 0 router violations after 8 passes (4,826 after pass 0); 13 slew misses, port register skew 98.8 ps, clock slew 61.0 ps at TT; drc and lvs not run
+     - 173 new or resized cells (148 hold buffers, 10 slew buffers, 13 clock copies, 1 gate delay buffer, 1 gate flavour)
+     - top_eco_9.rst

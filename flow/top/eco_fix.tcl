@@ -25,14 +25,16 @@
 # (5_route.odb) with the swaps' extraction, in one session:
 #  1. late port registers: the buffer that drives them is fed from the
 #     input net of its own driver, one level up the tree;
-#  2. clock pins over TOP_ECO_CLOCK_SLEW_PS at SS, or over 45 um from their
-#     buffer, get a copy of that buffer beside them (repair_procs.tcl);
+#  2. clock pins over TOP_ECO_CLOCK_SLEW_PS at SS, or over
+#     TOP_ECO_CLOCK_FAR_UM (45 um) from their buffer, get a copy of that
+#     buffer beside them (repair_procs.tcl);
 #  3. clock gates whose enable misses setup take the fastest flavour, and,
 #     where that is not enough and their port registers are early, a delay
 #     buffer at their clock input;
 #  4. slew repair to 10% under the limit and hold repair to
 #     TOP_ECO_FIX_HOLD_MARGIN_PS, with the slices' arcs at the early derate
-#     of 0.91 (as in flow/top/grt_repair.tcl).
+#     of 0.91 (as in flow/top/grt_repair.tcl), in up to
+#     TOP_ECO_FIX_HOLD_ROUNDS rounds, each legalized and estimated again.
 # New and resized cells are legalized with every other cell locked. Only the
 # nets whose pins changed, or whose cells moved, lose their wires; the
 # global router routes just those (it leaves routed nets alone), and the
@@ -40,8 +42,17 @@
 # incremental passes before it mends the remaining markers. A pin without
 # access point (DRT-1231) ends the script with code 3, and top.mk runs it
 # again with that pin's net unrouted too (TOP_ECO_FIX_EXTRA, one pin a
-# line). The result is filled and written as 5_route.odb; top.mk then
+# line). The result is filled and written as 5_7_eco_fix.odb; top.mk then
 # extracts it and runs the swaps once more.
+#
+# Its first full run on release_run_2's routed top (top_eco_9) routed 503
+# nets clean in 8 passes, but sign-off read it worse on every class (setup
+# -67.3 ps, hold -93.9 ps at FF, port register skew 98.8 ps): the edits had
+# been judged with no wire on the changed nets. The changed nets are now
+# estimated from the placement and the rest read from the extraction
+# (refresh_parasitics); on that estimate, unrouted, the stage still left
+# setup -44.6 ps and hold -17.1 ps at FF, so top.mk leaves it off.
+# TOP_ECO_FIX_NO_ROUTE = 1 ends it after the legalized estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ECO_FIX_DB) 5_route.sdc
@@ -101,6 +112,8 @@ remove_fillers
 # the input net of its driver (a buffer, never a clock gate), which takes
 # that driver's delay and the wire to it out of its path, where its
 # earliest port register then stays within the target before the mean.
+# Each fed buffer is returned with the net that it left and its latest
+# port register before the change.
 proc retap_late_port_leaves {clock target} {
   set ports [port_register_pins $clock]
   set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
@@ -117,7 +130,7 @@ proc retap_late_port_leaves {clock target} {
     dict lappend late [$driver getName] [expr {$arrival - $mean}]
   }
   set block [ord::get_db_block]
-  set fed 0
+  set fed {}
   dict for {name errors} $late {
     set latest [tcl::mathfunc::max {*}$errors]
     if {$latest <= $target} {
@@ -144,9 +157,10 @@ proc retap_late_port_leaves {clock target} {
       continue
     }
     set source_net [[$parent findITerm A] getNet]
+    set old_net [$input getNet]
     $input disconnect
     $input connect $source_net
-    incr fed
+    lappend fed [list $name [$old_net getName] $latest]
     utl::report [format "eco_fix.tcl: %s (port registers %+.1f to %+.1f ps) fed from %s, the input of %s, about %.1f ps earlier" \
                    $name $earliest $latest [$source_net getName] [$parent getName] $gain]
   }
@@ -154,8 +168,100 @@ proc retap_late_port_leaves {clock target} {
 }
 set fed [retap_late_port_leaves clk $target]
 
+# Parasitics of the changed nets. The extraction holds the nets as routed;
+# a net that an edit changed loses its extraction and would read as a bare
+# pin load. In the first full try of this stage on release_run_2 (top_eco_9)
+# that hid the new wire from a fed buffer to its new driver's input net:
+# clkbuf_leaf_1_clk_regs, fed from clknet_3_4_0_clk_regs for an estimated
+# 48 ps, came 98 ps later than before after routing. So every net is
+# estimated from the placement and the extraction is then read again without
+# the changed nets (flow/top/spef_without.py), which keeps their estimates.
+proc changed_net_names {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_signature $net]} {
+      lappend names $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_cells $name]
+        && [dict get $::before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+proc refresh_parasitics {label} {
+  set results $::env(RESULTS_DIR)
+  set names [changed_net_names]
+  set handle [open $results/5_7_eco_fix_changed.txt w]
+  puts $handle [join $names "\n"]
+  close $handle
+  utl::report [exec python3 [file join [file dirname $::eco_fix_script] spef_without.py] \
+                 $results/$::env(TOP_ECO_FIX_SPEF) $results/5_7_eco_fix_changed.txt $results/5_7_eco_fix_kept.spef]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_7_eco_fix_kept.spef
+  }
+  report_state "$label, [llength $names] changed nets estimated"
+}
+set ::eco_fix_script [info script]
+
+# A fed buffer whose latest port register is no nearer the mean on the
+# estimate than before is joined to its old net again.
+proc undo_worse_retaps {clock fed} {
+  set block [ord::get_db_block]
+  set ports [port_register_pins $clock]
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set worst [dict create]
+  foreach pin $ports arrival $arrivals {
+    set driver [clock_balance_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "NULL"} {
+      set error [expr {abs($arrival - $mean)}]
+      set name [$driver getName]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $error} {
+        dict set worst $name $error
+      }
+    }
+  }
+  set undone 0
+  foreach item $fed {
+    lassign $item name old_name before
+    set now [expr {[dict exists $worst $name] ? [dict get $worst $name] : 0.0}]
+    if {$now < abs($before) - 5.0} {
+      utl::report [format "eco_fix.tcl: %s now within %.1f ps of the mean (%+.1f ps before), kept" $name $now $before]
+      continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect [$block findNet $old_name]
+    incr undone
+    utl::report [format "eco_fix.tcl: %s at %.1f ps from the mean on the estimate (%+.1f ps before), joined to %s again" \
+                   $name $now $before $old_name]
+  }
+  return $undone
+}
+refresh_parasitics "[llength $fed] late port register buffers fed one level up"
+set undone [undo_worse_retaps clk $fed]
+if {$undone > 0} {
+  refresh_parasitics "$undone of them joined to their old nets again"
+}
+
 # A buffer whose every load was fed one level up drives nothing: it goes,
-# with its net, and so on up the tree (in release_run_2 the result counter's
+# with its net, and so on up the tree (in top_eco_9 the result counter's
 # gated tree lost its level-0 buffer that way).
 proc remove_idle_clock_buffers {} {
   set block [ord::get_db_block]
@@ -191,7 +297,7 @@ proc remove_idle_clock_buffers {} {
   }
 }
 set idle [remove_idle_clock_buffers]
-report_state "$fed late port register buffers fed one level up, $idle idle buffers removed"
+report_state "[expr {[llength $fed] - $undone}] late port register buffers fed one level up, $idle idle buffers removed"
 
 # ----------------------------------------------------------------------------
 # 2. Slow and far clock pins
@@ -218,9 +324,9 @@ proc far_gate_pins {threshold distance} {
   }
   return $count
 }
-set left [far_gate_pins $clock_slew 45.0]
-set copies [split_far_clock_pins $clock_slew 45.0 eco_clock 1]
-report_state "$copies copies for slow or far clock pins, $left behind other drivers left"
+set left [far_gate_pins $clock_slew $::env(TOP_ECO_CLOCK_FAR_UM)]
+set copies [split_far_clock_pins $clock_slew $::env(TOP_ECO_CLOCK_FAR_UM) eco_clock 1]
+refresh_parasitics "$copies copies for slow or far clock pins, $left behind other drivers left"
 
 # ----------------------------------------------------------------------------
 # 3. Clock gate enables
@@ -300,7 +406,7 @@ proc mend_gate_enables {clock setup_margin target} {
   return $changes
 }
 set gate_changes [mend_gate_enables clk $::env(TOP_ECO_SETUP_MARGIN_PS) $target]
-report_state "$gate_changes clock gate changes"
+refresh_parasitics "$gate_changes clock gate changes"
 
 # ----------------------------------------------------------------------------
 # 4. Slew and hold
@@ -318,42 +424,97 @@ if {[sta::max_slew_violation_count] > 0} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   report_state "slew repaired"
 }
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
-set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(TOP_ECO_FIX_PORT_HOLD_PS)}] [port_hold_inputs]
-utl::report [format "eco_fix.tcl: hold with the slices' arcs at 0.91 and the port margin: %.2f ps at fast, %.2f ps at slow" \
-               [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
-repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
-set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
-set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
-report_state "hold repaired"
+# Hold is judged, and repaired, with the slices' arcs at 0.91 and the
+# port margin; both are restored after.
+proc hold_conditions {on} {
+  if {$on} {
+    set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(TOP_ECO_FIX_PORT_HOLD_PS)}] [port_hold_inputs]
+  } else {
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
+    set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of the new and resized cells
 # ----------------------------------------------------------------------------
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
+# Cells that are new or resized since the last legalization are legalized
+# with every other cell locked; their moves are reported.
+set ::legal_cells [dict create]
+dict for {name item} $before_cells {
+  dict set ::legal_cells $name [lindex $item 0]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc legalize_changes {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set free {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::legal_cells $name] && [dict get $::legal_cells $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend free [list $inst {*}[$inst getLocation]]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set far 0
+  set most 0.0
+  foreach item $free {
+    lassign $item inst x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set most [expr {max($most, $moved)}]
+    if {$moved > 5.0} {
+      incr far
+    }
+    dict set ::legal_cells [$inst getName] [[$inst getMaster] getName]
+  }
+  utl::report [format "eco_fix.tcl: %s: %d cells legalized, %d moved over 5 um, at most %.1f um" $label [llength $free] $far $most]
+}
+legalize_changes "clock and slew edits"
+refresh_parasitics "clock and slew edits legalized"
+
+# Hold rounds: repair, legalize, estimate again, until hold is met on the
+# legalized estimate at both corners or TOP_ECO_FIX_HOLD_ROUNDS have run.
+# In top_eco_9 one round read +5.04 ps at FF on the repair's own estimate
+# and -17.10 ps once its buffers were legalized and estimated again.
+for {set round 1} {$round <= $::env(TOP_ECO_FIX_HOLD_ROUNDS)} {incr round} {
+  hold_conditions 1
+  set fast [sta::worst_slack -corner fast -min]
+  set slow [sta::worst_slack -corner slow -min]
+  utl::report [format "eco_fix.tcl: hold round %d with the slices' arcs at 0.91 and the port margin: %.2f ps at fast, %.2f ps at slow" \
+                 $round $fast $slow]
+  if {$fast >= 0.0 && $slow >= 0.0} {
+    hold_conditions 0
+    break
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
+  hold_conditions 0
+  legalize_changes "hold round $round"
+  refresh_parasitics "hold round $round, legalized"
 }
 check_placement -verbose
-foreach inst $changed {
+set changed {}
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master x0 y0
-    utl::report "eco_fix.tcl: $name resized from $master to [[$inst getMaster] getName]"
+  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[dict exists $before_cells $name]} {
+      utl::report "eco_fix.tcl: $name resized from [lindex [dict get $before_cells $name] 0] to [[$inst getMaster] getName]"
+    }
   }
+}
+if {$::env(TOP_ECO_FIX_NO_ROUTE)} {
+  utl::report "eco_fix.tcl: TOP_ECO_FIX_NO_ROUTE is set, the placed ECO is judged on its estimate alone and not written"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------

@@ -44,6 +44,14 @@ the records, `signoff/pending`, `runs/signoff.csv` and the documents.
   timing within 1.47 ps at all three corners (tolerance 4 ps). They are
   views of a top that is not signed off.
 
+After the release, an ECO with new cells on a copy of release_run_2's
+routed top (top_eco_9, runs/top_eco_9, flow/top/eco_fix.tcl) routed its
+503 changed nets clean among the kept wires, but left the top worse at
+sign-off on every class (setup -67.3 ps, hold -93.9 ps at FF, port
+register skew 98.8 ps), since it had judged its edits with no wire on the
+changed nets. It is off (TOP_ECO_FIX = 0), so `make signoff` builds the
+top as release_run_2 did; the figures above stay release_run_2's.
+
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight
 cycles of reset (commit dabc91f).
@@ -137,6 +145,17 @@ estimates.
   (also with `-resistance_aware`; runs/release_run_1, section 7). A global
   route with no capacity on M2 to M6 along the north and south edges did
   not finish in 30 minutes. Not fixed.
+- The ECO with new cells (`make top-eco-fix`, flow/top/eco_fix.tcl,
+  TOP_ECO_FIX) is off. Its routing step works: only the nets whose pins
+  changed lose their wires, and the detailed router's incremental first
+  passes routed 503 of them to zero violations in 8 passes (1 h 26 min)
+  after two pins without access point had freed the wires around them
+  (runs/top_eco_9, section 3). Its edits do not yet mend the top: judged
+  with no wire on the changed nets they made sign-off worse; judged on a
+  placement estimate of those nets, unrouted, they still leave setup
+  -44.6 ps and hold -17.1 ps at FF, and without the clock edits the hold
+  repair reads worse than before it, since a changed net's estimate is
+  shorter than the detoured wire it had (runs/top_eco_9, section 5).
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   is off by default: on top_route_12 the routing of its new buffers' nets
   started from about 32,000 violations, as a full detailed route does, and
@@ -271,6 +290,7 @@ input.
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
+| `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, off): late port register buffers, far clock pins, clock gate enables, slew and hold, routed again only where pins changed, then extracted and swapped once more (runs/top_eco_9) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
 | `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2) |
