@@ -20,8 +20,12 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 `make signoff` from a clean checkout with an empty build folder, run
 release_run_2 (runs/release_run_2), and every figure below, the picture
 above, the open items and `signoff/pending` come from that run unless a
-row names another. The commits after 90e3cba change only this README,
-the records, `signoff/pending`, `runs/signoff.csv` and the documents.
+row names another. The commits after 90e3cba change this README, the
+records, `signoff/pending`, `runs/signoff.csv` and the documents, and add
+the ECO stage of top_eco_9 (flow/top/eco_fix.tcl, flow/top/spef_without.py,
+an option of flow/top/repair_procs.tcl that the other stages leave off),
+which is off (TOP_ECO_FIX = 0), so that `make signoff` builds the top with
+the same steps as at 90e3cba; no run has shown that with a full build.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
   (27 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
