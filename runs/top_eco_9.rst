@@ -159,10 +159,13 @@ buffers, no copies)             -38.06 ps at FF and        setup from -36.63 to 
                                                            than 5 um in legalization, up to 59 um
 ==============================  =========================  ===========================================
 
-The last form shows the estimate's bias: a net that gets a hold buffer
-loses its extraction and reads as a placement estimate, which for a net
-routed with detours through the spine is shorter, so the path it carries
-reads faster than it was routed, and hold worse. A clock buffer with no
+The last form points at the estimate's bias: a net that gets a hold
+buffer loses its extraction and reads as a placement estimate. On
+release_run_2's swapped top, a placement estimate of every net read setup
+-7.96 ps at SS and hold -62.58 ps at FF, against -36.63 and -25.03 ps on
+the extraction (a probe with the same constraints, read after the
+parasitics), so the estimate reads paths faster than they were routed,
+and a net that the hold repair changes reads faster than before. A clock buffer with no
 load, clkbuf_leaf_3_clk_regs, stands in release_run_2's top (why it has
 none was not read); the stage removes it.
 
