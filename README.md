@@ -158,8 +158,10 @@ estimates.
   with no wire on the changed nets they made sign-off worse; judged on a
   placement estimate of those nets, unrouted, they still leave setup
   -44.6 ps and hold -17.1 ps at FF, and without the clock edits the hold
-  repair reads worse than before it, since a changed net's estimate is
-  shorter than the detoured wire it had (runs/top_eco_9, section 5).
+  repair reads worse than before it. A placement estimate reads this top's
+  paths faster than its extraction does (setup -8.0 against -36.6 ps, hold
+  -62.6 against -25.0 ps at FF), so a net that an edit changes reads
+  faster than it was routed (runs/top_eco_9, section 5).
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   is off by default: on top_route_12 the routing of its new buffers' nets
   started from about 32,000 violations, as a full detailed route does, and
