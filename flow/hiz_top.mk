@@ -139,6 +139,17 @@ export TOP_ECO_PORT_MOVES    ?= 0
 # (flow/top/eco_swap.tcl); flat timing read a path into a slice 11.8 ps
 # worse than the top with the slice views (top_route_11)
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
+# Target in ps of the ECO's judged clock cell swaps for port register skew
+# (flow/top/clock_flavours.tcl). The flow's port registers (2,775 on
+# release_run_2) have their mean about 10 ps later than sign-off's (2,349):
+# on release_run_2's routed top the flow read it at 779.3 ps at SS, and the
+# register nearest sign-off's mean arrives at 768.4 ps in the same
+# extraction. So 30 ps here is about 38 ps late at sign-off (limit 50).
+export TOP_ECO_SKEW_JUDGED_PS  ?= 30
+# Register clock pins over this slew in ps at SS (about 60 ps at TT, the
+# limit: 91.1 ps at SS read 77.2 ps at TT on release_run_2) have their
+# buffer tried in the fastest flavour by the ECO's swaps
+export TOP_ECO_CLOCK_SWAP_SLEW_PS ?= 68
 # Hold margin in ps added for the clk input ports' paths in the repair on
 # the global routes, and the slew margin in percent of the limit to which
 # that repair works (flow/top/grt_repair.tcl)

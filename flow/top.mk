@@ -128,28 +128,38 @@ TOP_ECO_FILES    = $(addprefix $(TOP_RESULTS)/,5_3_fillcell.spef 5_5_eco_placed.
 TOP_ECO_HOLD           ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 5
 # With TOP_ECO_FIX = 1, the swaps are followed by the ECO with new and
-# resized cells (flow/top/eco_fix.tcl): late port registers, slow clock
-# pins, clock gate enables, slew and hold, routed again only where pins
-# changed. It is tried again with the nets of the pins that the router
-# stops on (DRT-1231), up to TOP_ECO_FIX_TRIES times; its result is extracted
-# and swapped once more, and written as 5_route.odb. It is off: its first
-# full run on release_run_2's routed top (top_eco_9) routed clean but left
-# sign-off worse on every class (setup -67.3 ps, hold -93.9 ps at FF, port
-# skew 98.8 ps), since it had judged its edits with no wire on the changed
-# nets; the stage now estimates them (flow/top/spef_without.py), and on
-# that estimate it still leaves setup -44.6 ps and hold -17.1 ps at FF.
-export TOP_ECO_FIX                 ?= 0
+# resized cells (flow/top/eco_fix.tcl): slow clock pins, clock gate
+# enables, slew and hold, routed again only where pins changed. It is tried
+# again with the nets of the pins that the router stops on (DRT-1231), up
+# to TOP_ECO_FIX_TRIES times; its result is extracted and swapped once
+# more, and written as 5_route.odb. On a copy of release_run_2's routed top
+# (top_eco_10) it took sign-off from setup -36.9 ps and hold -25.2 ps at FF
+# to setup -1.8 ps and hold +1.2 ps, and port register skew from 57.8 to
+# 42.1 ps. The copies of slow clock pins' buffers follow the slew rule
+# alone (TOP_ECO_CLOCK_FAR_UM 1000): release_run_2's top has 48 register
+# clock pins over 45 um from their buffers, and a copy changes its
+# driver's net, whose estimate then moves the arrivals below it. Feeds one
+# level up (TOP_ECO_FIX_RETAP) made top_eco_9 worse and stay off. Hold
+# buffers go beside their registers (TOP_ECO_FIX_HOLD_MODE loads).
+export TOP_ECO_FIX                 ?= 1
 export TOP_ECO_FIX_SKEW_PS         ?= 35
 export TOP_ECO_CLOCK_SLEW_PS       ?= 65
-export TOP_ECO_CLOCK_FAR_UM        ?= 45
+export TOP_ECO_CLOCK_FAR_UM        ?= 1000
+export TOP_ECO_CLOCK_REJOIN_UM     ?= 30
+export TOP_ECO_CLOCK_REJOIN_PS     ?= 8
+export TOP_ECO_FIX_SLEW_MARGIN     ?= 10
+export TOP_ECO_FIX_RETAP           ?= 0
+export TOP_ECO_FIX_HOLD_MODE       ?= loads
+export TOP_ECO_FIX_HOLD_SETUP_PS   ?= 40
 export TOP_ECO_FIX_HOLD_MARGIN_PS  ?= 5
-export TOP_ECO_FIX_PORT_HOLD_PS    ?= 5
+export TOP_ECO_FIX_PORT_HOLD_PS    ?= 0
 export TOP_ECO_FIX_PIN_HALO_UM     ?= 1.0
 export TOP_ECO_FIX_RETRIES         ?= 4
 export TOP_ECO_FIX_NO_ROUTE        ?= 0
-export TOP_ECO_FIX_HOLD_ROUNDS     ?= 3
+export TOP_ECO_FIX_HOLD_ROUNDS     ?= 5
 TOP_ECO_FIX_TRIES ?= 3
-TOP_ECO_FIX_FILES = $(addprefix $(TOP_RESULTS)/,5_7_eco_fix.odb 5_7_eco_fix.sdc 5_7_eco_fix_extra_pins.txt)
+TOP_ECO_FIX_FILES = $(addprefix $(TOP_RESULTS)/,5_7_eco_fix.odb 5_7_eco_fix.sdc 5_7_eco_fix_extra_pins.txt \
+                      5_7_eco_fix_clean)
 .PHONY: top-eco-route top-eco-place top-eco-hold top-eco-fix
 top-eco:
 	rm -f $(TOP_ECO_FILES)
@@ -166,29 +176,38 @@ top-eco:
 	fi
 	if test "$(TOP_ECO_FIX)" = 1; then \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-fix \
-	  || echo "top-eco-fix: FAILED, the top after the swaps alone (5_route.odb) goes on to the finish"; \
+	  || echo "top-eco-fix: FAILED, the last swapped top (5_route.odb) goes on to the finish"; \
 	fi
 
 # The ECO with new cells reads the swapped top (5_route.odb), whose wires
-# are those of the extraction 5_3_fillcell.spef
+# are those of the extraction 5_3_fillcell.spef. It runs TOP_ECO_FIX_PASSES
+# times, each on the last one's extracted and swapped result: the nets that
+# a pass routes again can come back slower than their estimate (top_eco_10's
+# first pass left 9 pins over the slew limit and one setup miss of 1.8 ps
+# on such nets), and the next pass repairs them on the extraction. A pass
+# that changes nothing ends them.
+TOP_ECO_FIX_PASSES ?= 2
 top-eco-fix:
 	test -f $(TOP_RESULTS)/5_route.odb
 	test -f $(TOP_RESULTS)/5_3_fillcell.spef
-	rm -f $(TOP_ECO_FIX_FILES)
-	for try in $$(seq 1 $(TOP_ECO_FIX_TRIES)); do \
-	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_FIX_DB=5_route.odb TOP_ECO_FIX_SPEF=5_3_fillcell.spef \
-	    TOP_ECO_FIX_EXTRA=$(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt TOP_ECO_FIX_LOG=$(TOP_LOGS)/5_7_eco_fix_$$try.log \
-	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_$$try && break; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_7_eco_fix_$$try.log | sort -u); \
-	  test -n "$$pins" || exit 1; \
-	  test $$try -lt $(TOP_ECO_FIX_TRIES) || { echo "top-eco-fix: routing stopped on a pin without access point $(TOP_ECO_FIX_TRIES) times"; exit 1; }; \
-	  echo "$$pins" >> $(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt; \
+	for pass in $$(seq 1 $(TOP_ECO_FIX_PASSES)); do \
+	  rm -f $(TOP_ECO_FIX_FILES); \
+	  for try in $$(seq 1 $(TOP_ECO_FIX_TRIES)); do \
+	    $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_FIX_DB=5_route.odb TOP_ECO_FIX_SPEF=5_3_fillcell.spef \
+	      TOP_ECO_FIX_EXTRA=$(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt TOP_ECO_FIX_LOG=$(TOP_LOGS)/5_7_eco_fix_$${pass}_$$try.log \
+	      run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_$${pass}_$$try && break; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_7_eco_fix_$${pass}_$$try.log | sort -u); \
+	    test -n "$$pins" || exit 1; \
+	    test $$try -lt $(TOP_ECO_FIX_TRIES) || { echo "top-eco-fix: routing stopped on a pin without access point $(TOP_ECO_FIX_TRIES) times"; exit 1; }; \
+	    echo "$$pins" >> $(TOP_RESULTS)/5_7_eco_fix_extra_pins.txt; \
+	  done; \
+	  if test -f $(TOP_RESULTS)/5_7_eco_fix_clean; then echo "top-eco-fix: pass $$pass found nothing to mend"; break; fi; \
+	  test -f $(TOP_RESULTS)/5_7_eco_fix.odb || exit 1; \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_7_eco_fix.odb \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_8_extract_$$pass || exit 1; \
+	  $(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_DB=5_7_eco_fix.odb TOP_ECO_PORT_MOVES=0 \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_eco_swap_$$pass || exit 1; \
 	done
-	test -f $(TOP_RESULTS)/5_7_eco_fix.odb
-	$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) TOP_ECO_DB=5_7_eco_fix.odb \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_8_extract
-	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_DB=5_7_eco_fix.odb TOP_ECO_PORT_MOVES=0 \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_eco_swap
 
 top-eco-hold:
 	test -f $(TOP_RESULTS)/5_route.odb

@@ -303,6 +303,12 @@ proc clock_balance_gated {net} {
 # repair on the routed top does not move clock arrivals. Arrivals are read
 # once, before any move, at the slow corner. The moved registers and the
 # clock nets that they leave and join are returned as two lists of names.
+# The leaf net's buffer must also lie within the radius of the register:
+# in release_run_2 the repair on the global routes (radius 60 um, then
+# measured to the leaf net's registers only) moved ten registers to leaf
+# nets whose buffers stood 60 to 75 um away (clknet_leaf_44_clk_regs,
+# grt_clock_12_net), and sign-off read their clock pins at up to 77.2 ps
+# of slew at TT against 60 ps.
 proc mend_port_skew {clock target radius} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -322,6 +328,7 @@ proc mend_port_skew {clock target radius} {
   array set leaf_places {}
   array set leaf_added {}
   array set leaf_gate {}
+  array set leaf_driver {}
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
@@ -339,6 +346,7 @@ proc mend_port_skew {clock target radius} {
         continue
       }
       set leaf_gate($name) [clock_balance_gate $net]
+      set leaf_driver($name) [$driver getLocation]
       set leaf_sum($name) 0.0
       set leaf_count($name) 0
       set leaf_added($name) 0
@@ -368,6 +376,10 @@ proc mend_port_skew {clock target radius} {
       set leaf_error [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
       if {abs($leaf_error) >= $best_error || $name eq [$old_net getName] || $leaf_gate($name) ne $gate
           || $leaf_added($name) >= max(4, $leaf_count($name) / 3)} {
+        continue
+      }
+      lassign $leaf_driver($name) lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $radius * $dbu} {
         continue
       }
       foreach place $leaf_places($name) {

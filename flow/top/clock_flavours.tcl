@@ -138,3 +138,257 @@ proc mend_port_skew_flavours {clock target floor rounds} {
   }
   return $swaps
 }
+
+# ----------------------------------------------------------------------------
+# Judged swaps
+# ----------------------------------------------------------------------------
+# mend_port_skew_flavours swaps a cell only when every register below it
+# is late (or early) by more than the floor. On release_run_2's routed top
+# that left the update router's return 1 pin registers 48 to 51 ps after
+# the mean at SS (57.8 ps at sign-off): their gate tree also serves
+# registers 9 ps after the mean, so no cell on their path qualified. A
+# probe on sign-off's own state of that top found that three of those
+# cells one flavour faster (the gate and two buffers under it) took them
+# 23.6 ps earlier, with setup unchanged and hold better. A threshold swap
+# keeps every wire, so the extraction stays valid and each swap can be
+# judged exactly: the procedures below try a swap, read the timing again,
+# and keep it only when it does what it is for and no slack gets worse.
+
+# Worst slack and total negative slack, setup at the slow corner and hold
+# at both
+proc judged_slacks {} {
+  return [list [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+               [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+               [sta::worst_slack -corner slow -min] [sta::total_negative_slack -corner slow -min]]
+}
+
+# 1 when no slack got worse: a worst slack below the margin may not fall,
+# one above it may not fall below it, and no total negative slack may grow
+# by more than 0.5 ps
+proc judged_no_worse {before after margin} {
+  foreach {worst0 total0} $before {worst1 total1} $after {
+    if {$worst1 < min($worst0, $margin) - 0.05 || $total1 < $total0 - 0.5} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Mean arrival of the port registers, their largest distance from it, and
+# the pin and signed distance of the register furthest from it
+proc judged_port_spread {ports} {
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set spread -1.0
+  set worst ""
+  set error 0.0
+  foreach pin $ports arrival $arrivals {
+    if {abs($arrival - $mean) > $spread} {
+      set spread [expr {abs($arrival - $mean)}]
+      set worst $pin
+      set error [expr {$arrival - $mean}]
+    }
+  }
+  return [list $mean $spread $worst $error]
+}
+
+# Clock cells on the clock paths of the slices, which never change
+proc judged_slice_clock_cells {} {
+  set block [ord::get_db_block]
+  set keep [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach cell [clock_flavour_path $iterm] {
+      dict set keep [$cell getName] 1
+    }
+  }
+  return $keep
+}
+
+# Port register skew: while port registers lie beyond the target from the
+# mean, the cells on the clock path of the one furthest from it (of those
+# not yet given up), from its own buffer up, are tried one flavour faster
+# (late) or slower (early). A swap stays when the largest distance from the
+# mean among the registers not given up falls by at least 0.5 ps and no
+# slack gets worse (judged_no_worse, with the margin); the first that stays
+# ends the walk. A register whose path offers no such swap is given up, and
+# the next is tried, up to max_swaps swaps. Returns the count of swaps.
+proc judged_port_skew_swaps {clock target margin max_swaps} {
+  set ports [port_register_pins $clock]
+  set keep [judged_slice_clock_cells]
+  set tried [dict create]
+  set given_up [dict create]
+  set swaps 0
+  while {$swaps < $max_swaps} {
+    lassign [judged_far_registers $ports $given_up $target] mean spread worst error
+    if {$worst eq ""} {
+      break
+    }
+    set step [expr {$error > 0 ? 1 : -1}]
+    set kept 0
+    foreach cell [clock_flavour_path [sta::sta_to_db_pin $worst]] {
+      set key [$cell getName]
+      if {[dict exists $keep $key] || [dict exists $tried $key,$step]} {
+        continue
+      }
+      set target_cell [clock_flavour_step $cell $step]
+      set old_cell [slow_lib_cell [[$cell getMaster] getName]]
+      if {$target_cell eq "" || $old_cell eq ""} {
+        continue
+      }
+      dict set tried $key,$step 1
+      set before [judged_slacks]
+      set sta_inst [get_cells $key]
+      replace_cell $sta_inst $target_cell
+      lassign [judged_far_registers $ports $given_up 0.0] mean_now spread_now
+      set after [judged_slacks]
+      if {$spread_now <= $spread - 0.5 && [judged_no_worse $before $after $margin]} {
+        utl::report [format "clock_flavours.tcl: judged, %s to %s for %s at %+.1f ps, largest distance %.1f to %.1f ps, setup %.2f, hold %.2f ps at fast, %.2f ps at slow" \
+                       $key [get_name $target_cell] [get_full_name $worst] $error $spread $spread_now \
+                       [lindex $after 0] [lindex $after 2] [lindex $after 4]]
+        incr swaps
+        set kept 1
+        break
+      }
+      replace_cell $sta_inst $old_cell
+    }
+    if {!$kept} {
+      utl::report [format "clock_flavours.tcl: judged, %s at %+.1f ps given up, no swap on its path narrows the spread" \
+                     [get_full_name $worst] $error]
+      dict set given_up [get_full_name $worst] 1
+    }
+  }
+  lassign [judged_port_spread $ports] mean spread worst error
+  utl::report [format "clock_flavours.tcl: judged, %d swaps, %d port registers, mean %.1f ps, spread %.1f ps, furthest %s at %+.1f ps, %d given up" \
+                 $swaps [llength $ports] $mean $spread [get_full_name $worst] $error [dict size $given_up]]
+  return $swaps
+}
+
+# Mean of the port registers, and of those not given up the largest
+# distance from it and the register furthest from it with its signed
+# distance, or an empty pin when none lies beyond the target
+proc judged_far_registers {ports given_up target} {
+  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set spread 0.0
+  set worst ""
+  set error 0.0
+  foreach pin $ports arrival $arrivals {
+    set distance [expr {abs($arrival - $mean)}]
+    if {$distance > $spread && ![dict exists $given_up [get_full_name $pin]]} {
+      set spread $distance
+      set worst $pin
+      set error [expr {$arrival - $mean}]
+    }
+  }
+  if {$spread <= $target} {
+    set worst ""
+  }
+  return [list $mean $spread $worst $error]
+}
+
+# Clock gate enables: a gate whose enable misses setup at the slow corner
+# by more than minus the margin tries the fastest flavour (ICG SL: 27 ps
+# less setup time than R on u_res_merge.g_port[0].u_port_gate.u_icg in
+# release_run_2), then the cells on its clock path, from the buffer that
+# drives it up, one flavour slower, which delays the gate and its
+# registers. A swap stays when the enable's slack grows by at least 0.5 ps,
+# no other slack gets worse (the enable's own setup aside: the worst setup
+# may not fall below the enable's slack before the swap) and the port
+# register spread stays within the target or does not grow.
+proc judged_gate_enables {clock margin target} {
+  set ports [port_register_pins $clock]
+  set keep [judged_slice_clock_cells]
+  set swaps 0
+  foreach pin [get_pins -hierarchical */ENA] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cells [list $gate]
+    lappend cells {*}[clock_flavour_path [$gate findITerm CLK]]
+    foreach cell $cells {
+      set slack [get_property $pin slack_max]
+      if {$slack >= $margin} {
+        break
+      }
+      set key [$cell getName]
+      if {[dict exists $keep $key]} {
+        continue
+      }
+      set step [expr {$cell eq $gate ? 2 : -1}]
+      set target_cell [clock_flavour_step $cell $step]
+      if {$target_cell eq "" && $step == 2} {
+        set target_cell [clock_flavour_step $cell 1]
+      }
+      set old_cell [slow_lib_cell [[$cell getMaster] getName]]
+      if {$target_cell eq "" || $old_cell eq ""} {
+        continue
+      }
+      lassign [judged_port_spread $ports] mean spread
+      set before [judged_slacks]
+      set sta_inst [get_cells $key]
+      replace_cell $sta_inst $target_cell
+      set now [get_property $pin slack_max]
+      lassign [judged_port_spread $ports] mean_now spread_now
+      set after [judged_slacks]
+      if {$now >= $slack + 0.5 && [judged_no_worse $before $after $margin]
+          && ($spread_now <= $target || $spread_now <= $spread)} {
+        utl::report [format "clock_flavours.tcl: judged, gate %s enable %.2f to %.2f ps by %s to %s, port spread %.1f ps" \
+                       [$gate getName] $slack $now $key [get_name $target_cell] $spread_now]
+        incr swaps
+      } else {
+        replace_cell $sta_inst $old_cell
+      }
+    }
+  }
+  return $swaps
+}
+
+# Register clock pins over the slew threshold (ps, slow corner): the buffer
+# that drives them tries the fastest flavour; the swap stays when their
+# worst slew falls and no slack gets worse.
+proc judged_clock_slew_swaps {threshold margin} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $threshold} {
+      continue
+    }
+    set driver [clock_balance_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      dict lappend drivers [$driver getName] $pin
+    }
+  }
+  set swaps 0
+  dict for {key pins} $drivers {
+    set cell [[ord::get_db_block] findInst $key]
+    set target_cell [clock_flavour_step $cell 2]
+    if {$target_cell eq ""} {
+      set target_cell [clock_flavour_step $cell 1]
+    }
+    set old_cell [slow_lib_cell [[$cell getMaster] getName]]
+    if {$target_cell eq "" || $old_cell eq ""} {
+      continue
+    }
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set before [judged_slacks]
+    set sta_inst [get_cells $key]
+    replace_cell $sta_inst $target_cell
+    set now [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$now < $slew - 0.5 && [judged_no_worse $before [judged_slacks] $margin]} {
+      utl::report [format "clock_flavours.tcl: judged, %s to %s, clock slew of its %d slow pins %.1f to %.1f ps" \
+                     $key [get_name $target_cell] [llength $pins] $slew $now]
+      incr swaps
+    } else {
+      replace_cell $sta_inst $old_cell
+    }
+  }
+  return $swaps
+}

@@ -166,7 +166,15 @@ proc retap_late_port_leaves {clock target} {
   }
   return $fed
 }
-set fed [retap_late_port_leaves clk $target]
+# Off unless TOP_ECO_FIX_RETAP is 1: on release_run_2 the fed buffers'
+# new input wires made their registers later, not earlier (top_eco_9),
+# and the swap stage's judged clock cell swaps now serve the late port
+# registers without a wire moving.
+if {$::env(TOP_ECO_FIX_RETAP)} {
+  set fed [retap_late_port_leaves clk $target]
+} else {
+  set fed {}
+}
 
 # Parasitics of the changed nets. The extraction holds the nets as routed;
 # a net that an edit changed loses its extraction and would read as a bare
@@ -201,7 +209,34 @@ proc changed_net_names {} {
       }
     }
   }
-  return [lsort -unique $names]
+  # A net whose only change is a load pin handed to a hold buffer beside it
+  # keeps its extraction, with the pin renamed (::spef_renames)
+  set kept {}
+  foreach name [lsort -unique $names] {
+    if {![renamed_only $name]} {
+      lappend kept $name
+    }
+  }
+  return $kept
+}
+# Load pins handed to hold buffers, by net: old instance, old pin, new
+# instance, new pin, new cell
+set ::spef_renames [dict create]
+proc renamed_only {name} {
+  if {![dict exists $::spef_renames $name] || ![dict exists $::before_nets $name]} {
+    return 0
+  }
+  set expected [dict get $::before_nets $name]
+  foreach item [dict get $::spef_renames $name] {
+    lassign $item old_inst old_pin new_inst new_pin
+    set at [lsearch -exact $expected $old_inst/$old_pin]
+    if {$at < 0} {
+      return 0
+    }
+    set expected [lreplace $expected $at $at $new_inst/$new_pin]
+  }
+  set net [[ord::get_db_block] findNet $name]
+  return [expr {$net ne "NULL" && [lsort $expected] eq [net_signature $net]}]
 }
 proc refresh_parasitics {label} {
   set results $::env(RESULTS_DIR)
@@ -209,8 +244,21 @@ proc refresh_parasitics {label} {
   set handle [open $results/5_7_eco_fix_changed.txt w]
   puts $handle [join $names "\n"]
   close $handle
+  set handle [open $results/5_7_eco_fix_renames.txt w]
+  set renamed 0
+  dict for {name items} $::spef_renames {
+    if {![renamed_only $name]} {
+      continue
+    }
+    incr renamed
+    foreach item $items {
+      puts $handle [join [list $name {*}$item] " "]
+    }
+  }
+  close $handle
   utl::report [exec python3 [file join [file dirname $::eco_fix_script] spef_without.py] \
-                 $results/$::env(TOP_ECO_FIX_SPEF) $results/5_7_eco_fix_changed.txt $results/5_7_eco_fix_kept.spef]
+                 $results/$::env(TOP_ECO_FIX_SPEF) $results/5_7_eco_fix_changed.txt $results/5_7_eco_fix_kept.spef \
+                 $results/5_7_eco_fix_renames.txt]
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $results/5_7_eco_fix_kept.spef
@@ -296,7 +344,15 @@ proc remove_idle_clock_buffers {} {
     }
   }
 }
-set idle [remove_idle_clock_buffers]
+# Only after feeds: a buffer that was idle before this stage (release_run_2
+# has one, clkbuf_leaf_3_clk_regs) stays, since its removal changes its
+# driver's net, which then reads as a placement estimate and moved the
+# arrivals below that net by several ps in a try (setup -19.22 to -21.90 ps
+# at SS, hold -7.36 to -14.32 ps at SS).
+set idle 0
+if {[llength $fed] > 0} {
+  set idle [remove_idle_clock_buffers]
+}
 report_state "[expr {[llength $fed] - $undone}] late port register buffers fed one level up, $idle idle buffers removed"
 
 # ----------------------------------------------------------------------------
@@ -323,6 +379,31 @@ proc far_gate_pins {threshold distance} {
     }
   }
   return $count
+}
+# Slow pins far from their buffer first join a nearby leaf net
+# (rejoin_slow_clock_pins in flow/top/repair_procs.tcl), which adds no
+# cell; copies are made only for the pins still slow or far after that.
+# The joins are judged on the estimate and undone together when setup at
+# SS or hold at either corner reads more than 1 ps worse than before them
+# (in a first try on release_run_2's swapped top, nine joins with a
+# 15 ps window read hold 9.0 ps worse at FF and 9.9 ps at SS).
+set slacks_before [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
+                        [sta::worst_slack -corner slow -min]]
+set joins [rejoin_slow_clock_pins $clock_slew $::env(TOP_ECO_CLOCK_REJOIN_UM) $::env(TOP_ECO_CLOCK_REJOIN_PS)]
+if {[llength $joins] > 0} {
+  refresh_parasitics "[llength $joins] slow clock pins joined to nearby leaf nets"
+  set slacks_after [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
+                         [sta::worst_slack -corner slow -min]]
+  set worse 0
+  foreach was $slacks_before now $slacks_after {
+    if {$now < min($was, 0.0) - 1.0} {
+      set worse 1
+    }
+  }
+  if {$worse} {
+    undo_clock_joins $joins
+    refresh_parasitics "[llength $joins] joins undone, since they read slack worse"
+  }
 }
 set left [far_gate_pins $clock_slew $::env(TOP_ECO_CLOCK_FAR_UM)]
 set copies [split_far_clock_pins $clock_slew $::env(TOP_ECO_CLOCK_FAR_UM) eco_clock 1]
@@ -420,8 +501,12 @@ proc port_hold_inputs {} {
   }
   return $ports
 }
+# The margin is TOP_ECO_FIX_SLEW_MARGIN percent of the limit (10). It
+# applies to every net, and the extraction leaves many near the limit: at
+# 30% a try on release_run_2's swapped top found 231 nets and inserted 213
+# buffers, whose legalization moved cells up to 93.6 um.
 if {[sta::max_slew_violation_count] > 0} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin $::env(TOP_ECO_FIX_SLEW_MARGIN) -cap_margin 10 -verbose
   report_state "slew repaired"
 }
 # Hold is judged, and repaired, with the slices' arcs at 0.91 and the
@@ -482,10 +567,73 @@ proc legalize_changes {label} {
 legalize_changes "clock and slew edits"
 refresh_parasitics "clock and slew edits legalized"
 
-# Hold rounds: repair, legalize, estimate again, until hold is met on the
-# legalized estimate at both corners or TOP_ECO_FIX_HOLD_ROUNDS have run.
-# In top_eco_9 one round read +5.04 ps at FF on the repair's own estimate
-# and -17.10 ps once its buffers were legalized and estimated again.
+# Hold. With TOP_ECO_FIX_HOLD_MODE = repair, rounds of the resizer's hold
+# repair, each legalized and estimated again. In top_eco_9 one round read
+# +5.04 ps at FF on the repair's own estimate and -17.10 ps once its
+# buffers were legalized and estimated again, and in this stage's first
+# try on the swapped top after the judged swaps (TOP_ECO_FIX_PORT_HOLD_PS
+# 0) its 92 buffers took hold at FF from -20.65 to -40.16 ps on the
+# estimate: many stood at the drivers of nets of 150 to 210 um from the
+# slices' outputs, whose wires the estimate reads far from their routes.
+#
+# With loads (the default), each register data pin that misses hold at
+# either corner by less than the margin gets a BUFx2 R beside it, in
+# rounds of one buffer a pin, where its setup slack at SS is at least
+# TOP_ECO_FIX_HOLD_SETUP_PS. The driver's net keeps its extraction with
+# the pin renamed (flow/top/spef_without.py), and the buffer's own net is
+# a micron or so long, so the estimate of the change is close. A pin of a
+# slice or a port is reported and left.
+proc hold_buffers_at_loads {margin setup_floor round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set pins [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path_end slack]
+      if {![dict exists $pins $name] || [dict get $pins $name] > $slack} {
+        dict set pins $name $slack
+      }
+    }
+  }
+  set added 0
+  set left 0
+  dict for {name slack} $pins {
+    set pin [get_pins -quiet $name]
+    set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      utl::report [format "eco_fix.tcl: hold at %s, %.2f ps, is left (a port or a slice pin)" $name $slack]
+      incr left
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_floor} {
+      utl::report [format "eco_fix.tcl: hold at %s, %.2f ps, is left: setup slack %.2f ps" $name $slack $setup]
+      incr left
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    set buffer_name eco_hold_${round}_[incr added]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[dict exists $::before_nets $net_name]} {
+      dict lappend ::spef_renames $net_name [list [$inst getName] [[$iterm getMTerm] getName] $buffer_name A \
+                                                   [$master getName]]
+    }
+    utl::report [format "eco_fix.tcl: hold at %s, %.2f ps, setup %.2f ps: %s" $name $slack $setup $buffer_name]
+  }
+  return [list $added $left]
+}
 for {set round 1} {$round <= $::env(TOP_ECO_FIX_HOLD_ROUNDS)} {incr round} {
   hold_conditions 1
   set fast [sta::worst_slack -corner fast -min]
@@ -496,7 +644,12 @@ for {set round 1} {$round <= $::env(TOP_ECO_FIX_HOLD_ROUNDS)} {incr round} {
     hold_conditions 0
     break
   }
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
+  if {$::env(TOP_ECO_FIX_HOLD_MODE) eq "repair"} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
+  } else {
+    lassign [hold_buffers_at_loads $margin $::env(TOP_ECO_FIX_HOLD_SETUP_PS) $round] added left
+    utl::report "eco_fix.tcl: hold round $round, $added buffers beside their registers, $left pins left"
+  }
   hold_conditions 0
   legalize_changes "hold round $round"
   refresh_parasitics "hold round $round, legalized"
@@ -511,6 +664,14 @@ foreach inst [$block getInsts] {
       utl::report "eco_fix.tcl: $name resized from [lindex [dict get $before_cells $name] 0] to [[$inst getMaster] getName]"
     }
   }
+}
+# Nothing to mend: the marker tells flow/top.mk to end its passes, since a
+# detailed route of no net still costs a full first pass
+file delete -force $results/5_7_eco_fix_clean
+if {[llength $changed] == 0 && [llength [changed_net_names]] == 0} {
+  utl::report "eco_fix.tcl: no cell or net changed, nothing to route"
+  close [open $results/5_7_eco_fix_clean w]
+  exit 0
 }
 if {$::env(TOP_ECO_FIX_NO_ROUTE)} {
   utl::report "eco_fix.tcl: TOP_ECO_FIX_NO_ROUTE is set, the placed ECO is judged on its estimate alone and not written"

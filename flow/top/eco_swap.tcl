@@ -191,6 +191,19 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# Judged swaps (flow/top/clock_flavours.tcl): clock gate enables that miss
+# setup, port registers still beyond TOP_ECO_SKEW_JUDGED_PS, and slow
+# register clock pins, each swap kept only where it helps and no slack
+# gets worse than the margin allows. They follow the setup swaps, which
+# take setup from about -100 ps to the few paths that swaps cannot mend.
+set judged [judged_gate_enables clk $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_ECO_SKEW_JUDGED_PS)]
+report_state "$judged judged swaps for clock gate enables"
+set judged_skew [judged_port_skew_swaps clk $::env(TOP_ECO_SKEW_JUDGED_PS) 3.0 40]
+report_state "$judged_skew judged swaps for port register skew"
+set judged_slew [judged_clock_slew_swaps $::env(TOP_ECO_CLOCK_SWAP_SLEW_PS) 3.0]
+report_state "$judged_slew judged swaps for clock pin slew"
+incr clock_swaps [expr {$judged + $judged_skew + $judged_slew}]
+
 # Hold at FF and SS: cells on paths that miss hold move one step slower,
 # where the setup slack at SS through their output stays above the margin
 # after the swap; a swap that breaks it is undone. The slices' arcs are
@@ -227,6 +240,13 @@ for {set round 1} {$round <= 6} {incr round} {
   set hold_after [hold_slacks]
   if {[lindex $hold_after 0] < [lindex $hold_before 0] || [lindex $hold_after 1] < [lindex $hold_before 1]
       || [sta::worst_slack -corner slow -max] < min($setup_before, 0.0)} {
+    # The paths that broke, for the log (in the first run of the judged
+    # swaps on release_run_2 a hold round read setup near -2 ns)
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 3 -sort_by_slack] {
+      utl::report [format "eco_swap.tcl: after hold swap round %d, setup %.2f ps at %s from %s" $round \
+                     [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] \
+                     [get_full_name [get_property $path_end startpoint]]]
+    }
     undo_swaps $changes
     report_state "hold swap round $round, $count swaps undone, since hold or setup got worse"
     break

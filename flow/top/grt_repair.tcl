@@ -103,7 +103,11 @@ proc repair_round {round} {
     # 94.1 ps at SS against the limit of 50 ps. Moving them here lets the
     # one detailed route lay their new clock wires. The moves are made by
     # odb, so the routes and estimates are renewed as after the copies.
-    lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 60.0] moved_registers rewired_nets
+    # The radius (um, to the leaf buffer and to one of its registers) is
+    # that of the far clock pins above: at 60 um to the registers alone,
+    # release_run_2's moves left ten clock pins 60 to 75 um from their
+    # buffers, over the clock slew limit at sign-off.
+    lassign [mend_port_skew clk $::env(TOP_PORT_SKEW_PS) 45.0] moved_registers rewired_nets
     remove_idle_clock_copies
     global_route -end_incremental -resistance_aware
     estimate_parasitics -placement

@@ -244,3 +244,110 @@ proc slew_violator_nets {} {
   }
   return [lsort -unique $nets]
 }
+
+# Register clock pins over the slew threshold (ps, slow corner) that lie
+# more than reach um from their buffer join a nearby leaf net instead: one
+# whose buffer stands within reach um of the register, below the same
+# clock gate (or none), whose own pins are under the threshold less 10 ps,
+# and whose registers' mean arrival lies within window ps of the pin's
+# arrival; of those, the one nearest in arrival. On release_run_2's routed
+# top the slow pins were the far pins of two leaf buffers 60 to 70 um away
+# (clkbuf_leaf_44_clk_regs, 91.1 ps at SS), registers that the repair on
+# the global routes had moved to those nets by their distance to the nets'
+# registers, not to their buffers. A copy of the buffer (split_far_clock_pins)
+# would carry the same distance on its input net; a nearby buffer carries
+# none. Each join is reported; the joins are returned as a list of
+# instance, old net and new net names.
+proc rejoin_slow_clock_pins {threshold reach window} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  # Leaf nets: buffer place, gate, mean arrival and worst pin slew
+  array set leaf_sum {}
+  array set leaf_count {}
+  array set leaf_slew {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [[$iterm getNet] getName]
+    if {![info exists leaf_sum($name)]} {
+      set leaf_sum($name) 0.0
+      set leaf_count($name) 0
+      set leaf_slew($name) 0.0
+    }
+    set leaf_sum($name) [expr {$leaf_sum($name) + [clock_balance_arrival $pin]}]
+    incr leaf_count($name)
+    set leaf_slew($name) [expr {max($leaf_slew($name), [get_property $pin slew_max])}]
+  }
+  set joins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $threshold} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set old_net [$iterm getNet]
+    set driver [clock_balance_driver $old_net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $reach * $dbu} {
+      continue
+    }
+    set gate [clock_balance_gate $old_net]
+    set arrival [clock_balance_arrival $pin]
+    set best ""
+    set best_gap $window
+    foreach name [array names leaf_sum] {
+      if {$name eq [$old_net getName] || $leaf_slew($name) > $threshold - 10.0} {
+        continue
+      }
+      set gap [expr {abs($leaf_sum($name) / $leaf_count($name) - $arrival)}]
+      if {$gap >= $best_gap} {
+        continue
+      }
+      set net [$block findNet $name]
+      set leaf_driver [clock_balance_driver $net]
+      if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$leaf_driver getLocation] lx ly
+      if {abs($x - $lx) + abs($y - $ly) > $reach * $dbu || [clock_balance_gate $net] ne $gate} {
+        continue
+      }
+      set best $name
+      set best_gap $gap
+    }
+    if {$best eq ""} {
+      utl::report [format "repair_procs.tcl: clock pin %s at %.1f ps stays on %s, no leaf buffer within %.0f um arrives within %.0f ps" \
+                     [get_full_name $pin] $slew [$old_net getName] $reach $window]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    incr leaf_count($best)
+    lappend joins [list [$inst getName] [$old_net getName] $best]
+    utl::report [format "repair_procs.tcl: clock pin %s at %.1f ps moved from %s to %s, whose registers arrive %.1f ps from it" \
+                   [get_full_name $pin] $slew [$old_net getName] $best $best_gap]
+  }
+  return $joins
+}
+
+# Joins of rejoin_slow_clock_pins undone: each register's clock pin goes
+# back to its old net
+proc undo_clock_joins {joins} {
+  set block [ord::get_db_block]
+  foreach join $joins {
+    lassign $join name old_net new_net
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect [$block findNet $old_net]
+  }
+}
