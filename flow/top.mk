@@ -20,10 +20,11 @@ TOP_FLOW    = $(MAKE) -C $(FLOW_HOME) \
                 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Thread counts are fixed, so that each stage repeats exactly. Routing
-# takes most of the top's time and runs on twelve.
+# and the ECO take most of the top's time and run alone, on 14 of the 15
+# cores (12 until release_run_2).
 TOP_THREADS       = 4
-TOP_ROUTE_THREADS = 12
-TOP_ECO_THREADS   = 12
+TOP_ROUTE_THREADS = 14
+TOP_ECO_THREADS   = 14
 
 # ----------------------------------------------------------------------------
 # Slice abstract

@@ -218,14 +218,17 @@ proc judged_slice_clock_cells {} {
 # mean among the registers not given up falls by at least 0.5 ps and no
 # slack gets worse (judged_no_worse, with the margin); the first that stays
 # ends the walk. A register whose path offers no such swap is given up, and
-# the next is tried, up to max_swaps swaps. Returns the count of swaps.
+# the next is tried, up to max_swaps swaps, until 25 in a row have been
+# given up (on release_run_2's top, 294 were given up, 289 of them after
+# the last swap). Returns the count of swaps.
 proc judged_port_skew_swaps {clock target margin max_swaps} {
   set ports [port_register_pins $clock]
   set keep [judged_slice_clock_cells]
   set tried [dict create]
   set given_up [dict create]
   set swaps 0
-  while {$swaps < $max_swaps} {
+  set in_a_row 0
+  while {$swaps < $max_swaps && $in_a_row < 25} {
     lassign [judged_far_registers $ports $given_up $target] mean spread worst error
     if {$worst eq ""} {
       break
@@ -254,6 +257,7 @@ proc judged_port_skew_swaps {clock target margin max_swaps} {
                        [lindex $after 0] [lindex $after 2] [lindex $after 4]]
         incr swaps
         set kept 1
+        set in_a_row 0
         break
       }
       replace_cell $sta_inst $old_cell
@@ -262,6 +266,7 @@ proc judged_port_skew_swaps {clock target margin max_swaps} {
       utl::report [format "clock_flavours.tcl: judged, %s at %+.1f ps given up, no swap on its path narrows the spread" \
                      [get_full_name $worst] $error]
       dict set given_up [get_full_name $worst] 1
+      incr in_a_row
     }
   }
   lassign [judged_port_spread $ports] mean spread worst error

@@ -70,6 +70,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_flavours.tcl]
 report_state "routed"
 
 set target     $::env(TOP_ECO_FIX_SKEW_PS)
@@ -201,6 +202,15 @@ proc changed_net_names {} {
     if {[dict exists $::before_cells $name]
         && [dict get $::before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       continue
+    }
+    # A cell resized within 2 um of its place keeps its nets' extraction:
+    # its pins keep their names and nearly their places
+    if {[dict exists $::before_cells $name]} {
+      lassign [dict get $::before_cells $name] master x y
+      lassign [$inst getLocation] now_x now_y
+      if {abs($now_x - $x) + abs($now_y - $y) <= 2 * [[ord::get_db_block] getDefUnits]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -508,6 +518,71 @@ proc port_hold_inputs {} {
 if {[sta::max_slew_violation_count] > 0} {
   repair_design -slew_margin $::env(TOP_ECO_FIX_SLEW_MARGIN) -cap_margin 10 -verbose
   report_state "slew repaired"
+}
+
+# Drivers of nets still over the limit on their extraction take the next
+# larger buffers of the same flavour, the first that brings the net under
+# the limit less the margin and leaves no slack worse. The second pass of
+# top_eco_10 found the resizer leaving four such nets of 130 to 150 um,
+# each driven by a BUFx3 or BUFx5 SL, one of them on the only setup miss
+# (184 ps over 30 fF). The net keeps its extraction while it is judged,
+# since the driver stays in place up to legalization.
+proc upsize_slow_drivers {margin} {
+  # The libraries' max_transition, 320 ps at every pin
+  set limit [expr {320.0 * (1.0 - $margin / 100.0)}]
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set resized 0
+  foreach name [slew_violator_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} {
+      utl::report "eco_fix.tcl: net $name over the slew limit, its driver [$inst getName] is not a buffer"
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set old_cell [slow_lib_cell ${size}_ASAP7_75t_$flavour]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set kept ""
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      set target [slow_lib_cell ${larger}_ASAP7_75t_$flavour]
+      if {$target eq ""} {
+        continue
+      }
+      set before [judged_slacks]
+      replace_cell $cell $target
+      set worst 0.0
+      set within 1
+      foreach load $loads {
+        set slew [get_property $load slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit} {
+          set within 0
+        }
+      }
+      if {$within && [judged_no_worse $before [judged_slacks] 3.0]} {
+        set kept $larger
+        break
+      }
+      replace_cell $cell $old_cell
+    }
+    if {$kept eq ""} {
+      utl::report "eco_fix.tcl: net $name over the slew limit, no larger driver than $size brings it under"
+      continue
+    }
+    incr resized
+    utl::report [format "eco_fix.tcl: net %s, driver %s from %s to %s, worst load slew %.1f ps" \
+                   $name [$inst getName] $size $kept $worst]
+  }
+  return $resized
+}
+if {[sta::max_slew_violation_count] > 0} {
+  set upsized [upsize_slow_drivers $::env(TOP_ECO_FIX_SLEW_MARGIN)]
+  report_state "$upsized drivers of slow nets upsized"
 }
 # Hold is judged, and repaired, with the slices' arcs at 0.91 and the
 # port margin; both are restored after.
