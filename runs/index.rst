@@ -285,3 +285,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 8 passes (4,826 after pass 0); 13 slew misses, port register skew 98.8 ps, clock slew 61.0 ps at TT; drc and lvs not run
      - 173 new or resized cells (148 hold buffers, 10 slew buffers, 13 clock copies, 1 gate delay buffer, 1 gate flavour)
      - top_eco_9.rst
+   * - top_eco_10
+     - hiz_top
+     - judged threshold swaps and two passes of an ECO with hold buffers beside their registers on a copy of release_run_2's routed top (each routed, extracted and swapped; the finished top signed off with --only slack,clocks,electrical, SIGNOFF PARTIAL, slack checks all pass); global route stage with the new port register radius rule on release_run_2's global routes
+     - +0.17 after pass 2 (-1.8 after pass 1)
+     - 0
+     - +0.86 TT, met at every corner; flat timing passes in every mode and corner
+     - 0 (395 and 8 nets routed)
+     - 0 router violations after 7 passes in each (3,240 and 547 after pass 0); after pass 2: 1 slew pin (0.338 ns), port register skew 41.7 ps, clock slew 68.4 ps at TT on 1 pin; drc and lvs not run
+     - 136 new or resized cells (119 hold buffers, 11 slew buffers, 2 upsized drivers, 2 clock copies, 1 gate delay buffer, 1 gate flavour); 9 judged clock cell swaps
+     - top_eco_10.rst

@@ -21,11 +21,12 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 release_run_2 (runs/release_run_2), and every figure below, the picture
 above, the open items and `signoff/pending` come from that run unless a
 row names another. The commits after 90e3cba change this README, the
-records, `signoff/pending`, `runs/signoff.csv` and the documents, and add
-the ECO stage of top_eco_9 (flow/top/eco_fix.tcl, flow/top/spef_without.py,
-an option of flow/top/repair_procs.tcl that the other stages leave off),
-which is off (TOP_ECO_FIX = 0), so that `make signoff` builds the top with
-the same steps as at 90e3cba; no run has shown that with a full build.
+records, `signoff/pending`, `runs/signoff.csv` and the documents, and the
+top's ECO stages (flow/top/eco_swap.tcl, flow/top/eco_fix.tcl and the
+procedures they use) and the port register moves of the repair on the
+global routes. With them, `make signoff` builds the top with two passes
+of the ECO with new cells after the swaps (TOP_ECO_FIX = 1), which
+release_run_2 did not run; no full build has run with these changes yet.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
   (27 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
@@ -48,13 +49,20 @@ the same steps as at 90e3cba; no run has shown that with a full build.
   timing within 1.47 ps at all three corners (tolerance 4 ps). They are
   views of a top that is not signed off.
 
-After the release, an ECO with new cells on a copy of release_run_2's
-routed top (top_eco_9, runs/top_eco_9, flow/top/eco_fix.tcl) routed its
-503 changed nets clean among the kept wires, but left the top worse at
-sign-off on every class (setup -67.3 ps, hold -93.9 ps at FF, port
-register skew 98.8 ps), since it had judged its edits with no wire on the
-changed nets. It is off (TOP_ECO_FIX = 0), so `make signoff` builds the
-top as release_run_2 did; the figures above stay release_run_2's.
+After the release, two ECOs ran on copies of release_run_2's routed top.
+The first (top_eco_9, runs/top_eco_9) routed its changed nets clean but
+left every class worse, since it judged its edits on estimates of the
+changed nets. The second (top_eco_10, runs/top_eco_10) judges threshold
+swaps exactly on the extraction, puts hold buffers beside their registers
+so that the drivers' nets keep their extraction, and leaves clock feeds
+off. After its second pass, sign-off read setup +0.17 ps and hold
++0.86 ps (the slack checks pass in both modes at every corner), port
+register skew 41.7 ps (met), and two misses of one pin each: register
+clock slew 68.4 ps at TT on u_dist.req1_valid[6], 75 um from its buffer,
+and max slew 0.338 ns on place26542/A, a 130 um net already driven by the
+largest buffer. Flat timing passed in every mode and corner on it. These
+are figures of a copy with the stages run one by one, not of a release
+run; the table below keeps release_run_2's.
 
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight
@@ -149,19 +157,21 @@ estimates.
   (also with `-resistance_aware`; runs/release_run_1, section 7). A global
   route with no capacity on M2 to M6 along the north and south edges did
   not finish in 30 minutes. Not fixed.
-- The ECO with new cells (`make top-eco-fix`, flow/top/eco_fix.tcl,
-  TOP_ECO_FIX) is off. Its routing step works: only the nets whose pins
-  changed lose their wires, and the detailed router's incremental first
-  passes routed 503 of them to zero violations in 8 passes (1 h 26 min)
-  after two pins without access point had freed the wires around them
-  (runs/top_eco_9, section 3). Its edits do not yet mend the top: judged
-  with no wire on the changed nets they made sign-off worse; judged on a
-  placement estimate of those nets, unrouted, they still leave setup
-  -44.6 ps and hold -17.1 ps at FF, and without the clock edits the hold
-  repair reads worse than before it. A placement estimate reads this top's
-  paths faster than its extraction does (setup -8.0 against -36.6 ps, hold
-  -62.6 against -25.0 ps at FF), so a net that an edit changes reads
-  faster than it was routed (runs/top_eco_9, section 5).
+- The ECO with new cells (`make top-eco-fix`, flow/top/eco_fix.tcl) runs
+  in `make signoff` since top_eco_10, two passes, but has not run in a
+  full build. On a copy of release_run_2's routed top its two passes left
+  one register clock pin at 68.4 ps at TT (a far pin with no leaf buffer
+  near it) and one pin at 0.338 ns of slew (a net that needs a repeater);
+  the ECO has no step for either (runs/top_eco_10, section 5). Its
+  routing frees the wires within 1 um of any pin without access point,
+  and such long nets can come back slower than they were. The flow's
+  set of port registers differs from sign-off's (2,775 against 2,349,
+  mean about 10 ps later), which the judged swaps' target of 30 ps allows
+  for; the difference itself was not found. A hold swap round reads
+  setup near -1.94 ns and is undone, cause not found.
+- With the ECO's two passes, `make signoff` is expected to take about two
+  hours more than release_run_2's 4 h 24 min, which is longer than a
+  working session leaves after any change; not measured.
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   is off by default: on top_route_12 the routing of its new buffers' nets
   started from about 32,000 violations, as a full detailed route does, and
@@ -295,11 +305,11 @@ input.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
-| `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, off): late port register buffers, far clock pins, clock gate enables, slew and hold, routed again only where pins changed, then extracted and swapped once more (runs/top_eco_9) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew and swaps judged on the extraction for clock gate enables, port register skew and clock pin slew, then `top-eco-fix`; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
+| `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, the default): slow clock pins, clock gate enables, slew and hold buffers beside their registers, routed again only where pins changed, then extracted and swapped once more, in up to TOP_ECO_FIX_PASSES (2) passes (runs/top_eco_10) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
-| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2) |
+| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2, which had no ECO with new cells; its first pass took 80 minutes in top_eco_10, from the estimate to the swaps) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
 
 Make `build/` a link to a folder outside the checkout before long runs.
