@@ -32,8 +32,8 @@ mean. The flow's port registers (2,775) are not sign-off's (2,349): their
 mean is 779.3 ps at SS, while the register nearest sign-off's mean
 arrives at 768.4 ps in the same extraction, so the flow read the late
 registers 51 ps late where sign-off read 57.8 ps. The distributor's
-request valid and credit registers, which the flow counts and sign-off
-does not, read up to 61.5 ps late in the flow.
+request valid and credit registers read up to 61.5 ps late in the flow;
+sign-off, whose latest port register read 57.8 ps, does not count them.
 
 The slow clock pins belong to registers that the repair on the global
 routes had moved to leaf nets whose buffers stood 60 to 75 um away
@@ -114,9 +114,9 @@ idle buffer left, copies (pass 1 below)    the slices' early derate 0.91; 119
 
 Removing the idle buffer clkbuf_leaf_3_clk_regs changed its driver's net,
 whose estimate then moved the arrivals below it (setup -19.22 to
--21.90 ps, hold -7.36 to -14.32 ps at SS in one form); it stays now. The
-joins of slow clock pins read hold worse in every form (-18.42 to
--25.33 ps at FF) and were undone.
+-21.90 ps, hold -7.36 to -14.32 ps at SS in one form); it stays now. In
+the first pass the joins of slow clock pins read hold worse in every form
+(-18.42 to -25.33 ps at FF) and were undone.
 
 Pass 1, routed: 133 new or resized cells (119 hold buffers, 10 slew
 buffers, 2 clock copies, one gate delay buffer, one gate flavour), 395
