@@ -19,8 +19,8 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 **Release 1.0 is commit 90e3cba.** It was built and run through sign-off by one
 `make signoff` from a clean checkout with an empty build folder, run
 release_run_2 (runs/release_run_2), and every figure below, the picture
-above, the open items and `signoff/pending` come from that run unless a
-row names another. The commits after 90e3cba change this README, the
+above and the open items come from that run unless a row names
+another. The commits after 90e3cba change this README, the
 records, `signoff/pending`, `runs/signoff.csv` and the documents, and the
 top's ECO stages (flow/top/eco_swap.tcl, flow/top/eco_fix.tcl and the
 procedures they use) and the port register moves of the repair on the
@@ -38,9 +38,12 @@ release_run_2 did not run; no full build has run with these changes yet.
   register skew limit by 7.8 ps, the register clock slew limit at TT on 10
   pins and the max slew limit at SS on 5 pins (Open items, with causes).
   The top's DRC, LVS, routing, IR drop, power, gate-level simulation,
-  equivalence, coverage and mutant checks pass. These misses stand in
-  `signoff/pending`; the run itself had no top rows there, so its verdict
-  reads FAIL rather than OPEN.
+  equivalence, coverage and mutant checks pass. The run itself had no top
+  rows in `signoff/pending`, so its verdict reads FAIL rather than OPEN.
+  The rows written for these misses after the run were taken out again
+  before the next release run, since sign-off fails a row under which
+  nothing fails and the ECO on a copy had met the slack check; the misses
+  stand in the open items below.
 - Of the project's own scripts on that build, 11 of 12 pass; flat timing
   fails on the same setup path (-36.9 ps) and on hold (-20.1 ps at SS,
   -24.8 ps at FF).
