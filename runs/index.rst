@@ -295,3 +295,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 7 passes in each (3,240 and 547 after pass 0); after pass 2: 1 slew pin (0.338 ns), port register skew 41.7 ps, clock slew 68.4 ps at TT on 1 pin; drc and lvs not run
      - 136 new or resized cells (119 hold buffers, 11 slew buffers, 2 upsized drivers, 2 clock copies, 1 gate delay buffer, 1 gate flavour); 9 judged clock cell swaps
      - top_eco_10.rst
+   * - release_run_3
+     - hiz_slice, hiz_top
+     - make signoff from a clean checkout at a1240f3 with the top's ECO passes; slice SIGNOFF PASS; not ended: the top was in its first ECO pass's detailed routing when the session closed; the swapped top, before the ECO with new cells, finished and signed off with --only slack,clocks,electrical on a copy (SIGNOFF PARTIAL)
+     - slice +4.0; top +10.3 (swapped, copy)
+     - top 0 (swapped, copy)
+     - slice +10.3 FF; top +9.0 SS, -4.4 FF (8 endpoints; swapped, copy)
+     - 0 (global route)
+     - 0 router violations after 8 passes (56,056 after pass 0); swapped top (copy): 4 slew pins (0.3296 ns), port register skew 57.0 ps, clock slew 51.0 ps at TT; first ECO pass 2,277, 887, 4,517 and 1,800 after its first four passes; drc and lvs not run on the top
+     - 3,282 hold buffers from the tree, 810 on the global routes; first ECO pass: 166 new or resized cells, 302 nets
+     - release_run_3.rst

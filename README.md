@@ -26,7 +26,10 @@ top's ECO stages (flow/top/eco_swap.tcl, flow/top/eco_fix.tcl and the
 procedures they use) and the port register moves of the repair on the
 global routes. With them, `make signoff` builds the top with two passes
 of the ECO with new cells after the swaps (TOP_ECO_FIX = 1), which
-release_run_2 did not run; no full build has run with these changes yet.
+release_run_2 did not run. One `make signoff` with these changes,
+release_run_3 (commit a1240f3, runs/release_run_3), started from a clean
+checkout and did not end: the top was still in the first ECO pass's
+detailed routing when the working session closed.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
   (27 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
@@ -40,10 +43,11 @@ release_run_2 did not run; no full build has run with these changes yet.
   The top's DRC, LVS, routing, IR drop, power, gate-level simulation,
   equivalence, coverage and mutant checks pass. The run itself had no top
   rows in `signoff/pending`, so its verdict reads FAIL rather than OPEN.
-  The rows written for these misses after the run were taken out again
-  before the next release run, since sign-off fails a row under which
-  nothing fails and the ECO on a copy had met the slack check; the misses
-  stand in the open items below.
+  The rows written for these misses after the run stand in
+  `signoff/pending`. They were taken out for release_run_3 (commit
+  a1240f3), since sign-off fails a row under which nothing fails and the
+  ECO on a copy had met the slack check, and were put back after it,
+  since that run did not reach the top's sign-off.
 - Of the project's own scripts on that build, 11 of 12 pass; flat timing
   fails on the same setup path (-36.9 ps) and on hold (-20.1 ps at SS,
   -24.8 ps at FF).
@@ -66,6 +70,23 @@ and max slew 0.338 ns on place26542/A, a 130 um net already driven by the
 largest buffer. Flat timing passed in every mode and corner on it. These
 are figures of a copy with the stages run one by one, not of a release
 run; the table below keeps release_run_2's.
+
+release_run_3 (commit a1240f3) rebuilt both levels from a clean checkout
+with an empty build folder. The slice signed off again (SIGNOFF PASS with
+`--record`, setup +4.0 ps, hold +10.3 ps at FF). The top routed clean
+after 8 passes in 2 h 0 min, and its swapped top, before the ECO with
+new cells, was finished and judged on a copy of that build by
+`signoff run --only slack,clocks,electrical`: setup +10.3 ps, hold
+-4.4 ps at FF on 8 endpoints (met at SS and TT), the worst the input
+port path from rbe1_data[1] into the update router's return 1 port
+registers, port register skew 57.0 ps on 1 of 2,350 registers, register
+clock slew 51.0 ps at TT (met) and 4 pins at most 0.3296 ns over the
+slew limit. The run's first ECO pass then had 302 nets to route, and its
+detailed router had reached 1,800 violations after four passes, 5 h
+46 min into the run, when the session closed. With the later stages'
+times of release_run_2, the whole run would have taken about eight hours
+or more, longer than a working session (runs/release_run_3). These are
+not release figures, and no view was made from that build.
 
 The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
 simulation code changed: the checks of every unit now arm after eight
@@ -172,9 +193,20 @@ estimates.
   mean about 10 ps later), which the judged swaps' target of 30 ps allows
   for; the difference itself was not found. A hold swap round reads
   setup near -1.94 ns and is undone, cause not found.
-- With the ECO's two passes, `make signoff` is expected to take about two
-  hours more than release_run_2's 4 h 24 min, which is longer than a
-  working session leaves after any change; not measured.
+- `make signoff` with the ECO's passes takes longer than a working
+  session: release_run_3 ended the swaps after 4 h 3 min (slice 42 min,
+  the top 3 h 21 min), and its first pass of the ECO with new cells had
+  not ended 1 h 43 min later, every pass of its detailed router walking
+  the whole die in about 20 minutes on 14 threads. The top's
+  stages are not rebuilt from a digest of their inputs, so a later
+  `make signoff` in the same build starts the top again from synthesis.
+- In release_run_3's first ECO pass, three copies of leaf buffers for far
+  clock pins took hold from -4.5 to -34.0 ps at FF on the stage's own
+  estimate, and 140 hold buffers repaired it, so the pass routed 302
+  nets. A step that puts a repeater on a net that no larger driver brings
+  under the slew limit was tried, unrouted, on top_eco_10's copy (the net
+  of 130 um came to 14.4 ps on the estimate) and is not in the
+  repository.
 - The ECO's hold and slew step (`make top-eco-hold`, flow/top/eco_hold.tcl)
   is off by default: on top_route_12 the routing of its new buffers' nets
   started from about 32,000 violations, as a full detailed route does, and
@@ -312,7 +344,7 @@ input.
 | `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, the default): slow clock pins, clock gate enables, slew and hold buffers beside their registers, routed again only where pins changed, then extracted and swapped once more, in up to TOP_ECO_FIX_PASSES (2) passes (runs/top_eco_10) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
-| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2, which had no ECO with new cells; its first pass took 80 minutes in top_eco_10, from the estimate to the swaps) |
+| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2, which had no ECO with new cells; release_run_3, with it, had not ended after 5 h 46 min) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
 
 Make `build/` a link to a folder outside the checkout before long runs.
