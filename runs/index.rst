@@ -297,7 +297,7 @@ A dash means that the stage was not reached.
      - top_eco_10.rst
    * - release_run_3
      - hiz_slice, hiz_top
-     - make signoff from a clean checkout at a1240f3 with the top's ECO passes; slice SIGNOFF PASS; not ended: the top was in its first ECO pass's detailed routing when the session closed; the swapped top, before the ECO with new cells, finished and signed off with --only slack,clocks,electrical on a copy (SIGNOFF PARTIAL)
+     - make signoff from a clean checkout at a1240f3 with the top's ECO passes; slice SIGNOFF PASS; not ended: stopped after 5 h 47 min in the top's first ECO pass's detailed routing, since it could not end within the session; the swapped top, before the ECO with new cells, finished and signed off with --only slack,clocks,electrical on a copy (SIGNOFF PARTIAL)
      - slice +4.0; top +10.3 (swapped, copy)
      - top 0 (swapped, copy)
      - slice +10.3 FF; top +9.0 SS, -4.4 FF (8 endpoints; swapped, copy)

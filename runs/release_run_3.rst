@@ -57,12 +57,12 @@ top-grt (the flow's)            02:27      28 min
 top-grt-repair                  02:58      31 min (12 threads)
 top-route (detailed routing)    04:58      2 h 0 min, 8 passes
 top-eco (extraction and swaps)  05:04      6 min
-top-eco-fix, pass 1             (running)  from 05:04, routing at 06:50
+top-eco-fix, pass 1             stopped    from 05:04, stopped at 06:48
 ==============================  =========  ==========================
 
-The run had not ended when the working session closed, and it ended with
-the session: the top was never finished, so it has no sign-off, no own
-scripts and no views. After four hours of the slice and the top up to
+The run was stopped at 06:48, 5 h 47 min after its start, since it could
+not end within the working session: the top was never finished, so it
+has no sign-off, no own scripts and no views. After four hours of the slice and the top up to
 the swaps, the first pass of the ECO with new cells had taken 1 h 43 min
 without ending, most of it in detailed routing, whose every pass walks
 the whole die (about 20 minutes each on 14 threads). With a second pass, the
@@ -187,8 +187,8 @@ register and four pins up to 3% over the slew limit.
 ===================
 
 No release came from this run: the slice signed off again, and the top
-was still in the first pass of the ECO with new cells when the session
-closed. Release 1.0 stays commit 90e3cba with release_run_2's figures.
+was still in the first pass of the ECO with new cells when the run was
+stopped. Release 1.0 stays commit 90e3cba with release_run_2's figures.
 
 The run shows that ``make signoff`` with the ECO's passes takes longer
 than a working session, so a release run cannot end within one. Next:

@@ -28,8 +28,9 @@ global routes. With them, `make signoff` builds the top with two passes
 of the ECO with new cells after the swaps (TOP_ECO_FIX = 1), which
 release_run_2 did not run. One `make signoff` with these changes,
 release_run_3 (commit a1240f3, runs/release_run_3), started from a clean
-checkout and did not end: the top was still in the first ECO pass's
-detailed routing when the working session closed.
+checkout and did not end: it was stopped in the first ECO pass's
+detailed routing after 5 h 47 min, since it could not end within the
+working session.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
   (27 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
@@ -83,7 +84,7 @@ registers, port register skew 57.0 ps on 1 of 2,350 registers, register
 clock slew 51.0 ps at TT (met) and 4 pins at most 0.3296 ns over the
 slew limit. The run's first ECO pass then had 302 nets to route, and its
 detailed router had reached 1,800 violations after four passes, 5 h
-46 min into the run, when the session closed. With the later stages'
+46 min into the run; the run was stopped there. With the later stages'
 times of release_run_2, the whole run would have taken about eight hours
 or more, longer than a working session (runs/release_run_3). These are
 not release figures, and no view was made from that build.
@@ -344,7 +345,7 @@ input.
 | `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, the default): slow clock pins, clock gate enables, slew and hold buffers beside their registers, routed again only where pins changed, then extracted and swapped once more, in up to TOP_ECO_FIX_PASSES (2) passes (runs/top_eco_10) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
-| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2, which had no ECO with new cells; release_run_3, with it, had not ended after 5 h 46 min) |
+| `make signoff` | every level from the sources to GDS, then the sign-off command at both levels with `--record` (SIGNOFF_RECORD= leaves the records; the slice's beside the top's build, its output in `build/signoff_slice.log`) and `scripts/run_own_checks.sh` (4 h 24 min in release_run_2, which had no ECO with new cells; release_run_3, with it, was stopped unended after 5 h 47 min) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views` |
 
 Make `build/` a link to a folder outside the checkout before long runs.
