@@ -163,6 +163,7 @@ uncertainties are given in the Specification, section 2.1. The clk pin is at
 the centre of the south edge. The block's clock tree is balanced inside the
 block, including the slices' insertion delay, and there are no divided or
 generated clocks at the boundary. reg_clk clocks only the register port.
+reg_clk may stop while csr_req and csr_ack are 0 and reg_rst_n is high.
 
 The port budgets count from the rising clock arrival at a reference register
 of each clock, the top register whose arrival is nearest the mean arrival over
@@ -227,7 +228,7 @@ during reset in section 2.4. The chip brings the block up as follows:
 The core reset reaches the top's registers at the third clk edge after
 rst_n falls, and the slices' registers three edges later, through the spine
 reset pipeline and each slice's own reset register. Requests and returns
-taken at the first two edges are lost with the rest of the traffic
+taken at the first three edges are lost with the rest of the traffic
 (Interface Specification, section 10).
 
 2.5 Feedthrough

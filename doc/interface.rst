@@ -60,7 +60,8 @@ described in the Integration Notes.
 ====================================
 
 A request is transferred at a rising edge of clk at which rastP_valid and
-rastP_ready are both high, and it is taken only at a transfer. A result is
+rastP_ready are both high, and it is taken only at a transfer. rastP_valid may
+fall and rastP_data may change at any edge without a transfer. A result is
 transferred at a rising edge at which resP_valid and resP_ready are both high.
 Once resP_valid is high, resP_valid and resP_data stay unchanged until the
 transfer. A return is taken at each rising edge at which rbeN_valid is high.
@@ -81,8 +82,11 @@ Request transfer to result transfer                at most 8 cycles
 The throughput holds with both rasterizer ports offering a tile in each cycle,
 both result ports ready, and each port sweeping a separate screen region in raster
 order. The latency bound holds without contention, meaning that the result port
-is ready and no other request or return is queued in the slice ahead of the
-request. It includes a lookup right behind a widening lookup of the same tile.
+is ready, no other request or return is queued in the slice ahead of the
+request, no other request to its slice was transferred at the edge before it,
+no return to its tile was sampled two edges before it, and no write-back holds
+the bank of its entry. It includes a lookup two edges behind a widening lookup
+of the same tile.
 
 3. Number formats
 =================
@@ -451,9 +455,12 @@ The register port is a four-phase handshake on reg_clk:
 3. The host drops csr_req.
 4. The block drops csr_ack.
 
-The next request may start in the cycle after csr_ack falls. The behaviour of
-the port while either side is in reset is given in the Specification, section
-2.5.
+With both sides out of reset and the clocks at their rated periods, csr_ack
+rises at the sixth reg_clk edge that samples csr_req high, and falls at the
+second edge that samples it low, but not before the third edge after it rose.
+Each synchronizer can add one edge in silicon. The next request may start in
+the cycle after csr_ack falls. The behaviour of the port while either side is
+in reset is given in the Specification, section 2.5.
 
 9.2 Register map
 ----------------
@@ -479,11 +486,12 @@ a core reset. reg_rst_n changes no register.
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ==================================================
 0x0000   ID                RO      0x4D48_5A01   [31:0] block identifier
-0x0004   CONTROL           RW      0x0000_0000   [0] RETURN_ENABLE, cleared also when an
-                                                 initialization starts
+0x0004   CONTROL           RW      0x0000_0000   [0] RETURN_ENABLE, cleared also when a requested
+                                                 initialization starts, but the walk after a core
+                                                 reset does not clear it
 0x0008   COMMAND           WO      0x0000_0000   [0] INIT, a write of 1 starts an initialization
 0x000C   STATUS            RO      0x0000_0001   [0] INIT_BUSY, 1 from the INIT write or the
-                                                 reset until the walk ends,
+                                                 reset until the ports reopen after the walk,
                                                  [1] RETURN_ENABLE, a copy of CONTROL[0]
 0x0010   CLEAR_DEPTH       RW      0x0000_0000   [19:0] DEPTH, bucket used for min20 and max20,
                                                  [31] VALID
@@ -496,7 +504,8 @@ Address  Name              Access  Reset         Fields
 0x0034   CNT_RET_DISABLED  RW0     0x0000_0000   [31:0] returns dropped while closed
 =======  ================  ======  ============  ==================================================
 
-The counters wrap. STATUS reads 0x0000_0000 once the walk after the reset ends.
+The counters wrap. STATUS reads 0x0000_0000 once the ports reopen after the
+walk that follows the reset.
 
 9.3 Initialization
 ------------------
@@ -527,7 +536,9 @@ column Decided by names the module of the RTL and the register or condition in
 it that settles each case.
 
 A register access is performed at one clk edge, called its access edge below,
-which comes after csr_req rises and before csr_ack rises. Traffic before the
+which comes after csr_req rises and before csr_ack rises. The access edge is
+the third clk edge after the third reg_clk edge that samples csr_req high. The
+synchronizer can add one clk edge in silicon. Traffic before the
 rise of csr_req meets the old value and traffic after the rise of csr_ack the
 new one, and either outcome is allowed in between. This interval is called the
 window of the access. A request counts at its transfer and a return at the clk
@@ -551,10 +562,11 @@ Two lookups to one tile on one port     Processed in request order. The later lo
 Two lookups to one tile on two ports    The order between the ports is free, also when both are   hiz_issue preferred_port
                                         transferred at one edge. The lookup processed second
                                         sees the other's widening, and each result carries the
-                                        generation after its own lookup. When both reach the
-                                        slice in one cycle, the slice first issues the bus other
-                                        than that of its previous lookup. The backend keeps rule
-                                        3 of section 8.
+                                        generation after its own lookup. Requests transferred at
+                                        one edge on both ports reach their slice in the same
+                                        cycle. When both reach the slice in one cycle, the slice
+                                        first issues the bus other than that of its previous
+                                        lookup. The backend keeps rule 3 of section 8.
 A lookup behind a merge to its tile     The compare sees every merge to the tile that was issued  hiz_issue forward and
                                         before the lookup. A merge in the cycle in which the      lookup_behind_return,
                                         lookup loads its summary register is forwarded into that  hiz_compare summary
@@ -615,7 +627,9 @@ Lookups and returns in one slice        A slice issues at most one operation per
                                         take the other cycles. While a lookup waits for a bank
                                         or a table entry, no return issues. A lookup whose port
                                         has no result credit is not a candidate and holds no
-                                        return back.
+                                        return back. How long a return waits in the update
+                                        queue, and so whether a later return finds the queue
+                                        full, is free.
 Returns and a full update queue         The update queue of a slice holds 8 returns from their    hiz_update_queue free and
                                         arrival until their merge. A return that finds it         rank
                                         without room is dropped and counted in CNT_RET_FULL.
@@ -674,20 +688,20 @@ A counter write and counted events      An event in the window of the write may 
                                         unit decides them, which can be many cycles after their
                                         arrival.
 RETURN_ENABLE written against returns   A return is taken or dropped by the value of              hiz_regs gate_open_q,
-                                        RETURN_ENABLE at its arrival, with either outcome in the  hiz_upd_router gate_q
-                                        window of the write. The new value applies to returns
-                                        sampled from the second clk edge after the access edge.
-                                        A return taken before a write of 0 is still processed as
-                                        usual.
+                                        RETURN_ENABLE at its arrival. The new value applies to    hiz_upd_router gate_q
+                                        returns sampled from the second clk edge after the
+                                        access edge. A host that does not know the access edge
+                                        sees either outcome in the window of the write. A return
+                                        taken before a write of 0 is still processed as usual.
 A return and an INIT write              Returns sampled up to the access edge of the write are    hiz_regs write_init and
                                         taken, reach the merge unit before the walk and are then  gate_open_q
                                         overwritten by it. Later ones are dropped and counted in
-                                        CNT_RET_DISABLED. Either outcome is allowed in the
-                                        window of the write.
+                                        CNT_RET_DISABLED. A host that does not know the access
+                                        edge sees either outcome in the window of the write.
 A return during the walk                Dropped and counted in CNT_RET_DISABLED, also after a     hiz_regs init_state_q and
                                         write of 1 to RETURN_ENABLE during the walk. From the     gate_open_q
-                                        end of the walk, returns are taken if RETURN_ENABLE is
-                                        1.
+                                        reopening of the ports after the walk, returns are taken
+                                        if RETURN_ENABLE is 1.
 A lookup and an INIT write              The last request is transferred at the first clk edge     hiz_regs port_open_q,
                                         after the access edge of the write, before csr_ack        hiz_skid_buffer ready_q
                                         rises, and rastP_ready is 0 from that edge until the
@@ -710,10 +724,11 @@ Clear value written while INIT_BUSY     The walk in progress uses the new CLEAR_
                                         CLEAR_STENCIL if the access edge of the write comes       loads init_depth_q and
                                         before the walk starts, which the ports do not show. The  init_stencil_q
                                         value holds for later initializations.
-RETURN_ENABLE written while INIT_BUSY   A write of 1 whose access edge comes before the walk      hiz_regs init_start, which
-                                        starts is cleared again when the walk starts. A later     clears return_enable_q
-                                        one stands, and returns stay dropped until the walk ends
-                                        and are taken after it.
+RETURN_ENABLE written while INIT_BUSY   During a requested initialization, a write of 1 whose     hiz_regs init_start, which
+                                        access edge comes before the walk starts is cleared       clears return_enable_q
+                                        again when the walk starts. A later one stands, and
+                                        returns stay dropped until the ports reopen after the
+                                        walk and are taken from then on.
 COMMAND.INIT written while INIT_BUSY    The write joins the initialization in progress if its     hiz_regs init_pending_q
                                         walk has not started, or else starts one more after it.
                                         INIT_BUSY stays 1 until the last walk ends.

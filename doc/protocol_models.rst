@@ -246,8 +246,8 @@ The models needed the following decisions, which the specification must state.
    result, and its drain includes that clear. It must not report the tile at
    generation 0 before its clear is applied (M7). The model places the clear
    when the walk starts and did not check an earlier placement.
-7. A write of COMMAND.INIT while INIT_BUSY is 1 is not modelled, and the
-   specification must state that it is ignored.
+7. A write of COMMAND.INIT while INIT_BUSY is 1 is not modelled. Its outcome
+   is given in the Interface Specification, section 10.3.
 8. A return reads the table's value at the merge unit, so it sees every merge
    to its entry that was issued before it, and compares its generation with
    that value.
@@ -333,6 +333,8 @@ P1. Forward. Send a widening lookup A to T and, two cycles later, a lookup B
 to T whose quads would be rejected against the old range and are ambiguous
 against the widened one. B's verdicts must see A's widening, and B's latency
 must stay within 8 cycles. Repeat with a matching return to T in place of A.
+B's latency is then 9 cycles, because a lookup that hits the entry of a return
+issued in the cycle before waits one cycle (Specification, section 9.2).
 
 P2. Read-only release. After initialization, send read-only lookups to more
 than eight distinct tiles of one slice, then stale returns to eight more.

@@ -64,8 +64,10 @@ clk        the slices and the top's datapath            1.0 ns           10.0 ns
 reg_clk    register port and its side of the crossing   10.0 ns          10.0 ns
 =========  ===========================================  ===============  ================
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both
-modes. The only crossing between the domains is the register port handshake
+reg_clk may have any phase to clk and a period from 10 ns up to, but not
+including, 16 ns, at which the 64-cycle core reset still spans four reg_clk
+cycles. Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in
+both modes. The only crossing between the domains is the register port handshake
 (section 2.5). Clock gates (ICG cells) are placed in the RTL on each enabled
 register group, through the wrapper hiz_clock_gate. Synchronizers and SRAMs
 are likewise instantiated only through their wrappers (hiz_sync,
@@ -144,19 +146,27 @@ the following table.
 =====================  =============================  ===============================  ==============================
 Port                   rst_n low                      Initialization in progress       reg_rst_n low
 =====================  =============================  ===============================  ==============================
-rast0, rast1           ready is 0                     ready is 0                       unaffected
-rbe0 to rbe3           returns dropped, not counted   returns dropped and counted      unaffected
-                                                      in CNT_RET_DISABLED
-res0, res1             valid is 0                     results already produced drain   unaffected
+rast0, rast1           ready is 0 from the third clk  ready is 0                       unaffected
+                       edge after rst_n falls
+rbe0 to rbe3           returns sampled up to that     returns dropped and counted      unaffected
+                       edge are lost, later ones      in CNT_RET_DISABLED
+                       dropped and not counted
+res0, res1             valid is 0 from the third clk  results already produced drain   unaffected
+                       edge after rst_n falls
 csr                    csr_ack is not given, the      accesses are performed           csr_ack is 0, csr_req is
                        access waits for the core                                       ignored
 ft_in, ft_out          runs, fixed latency of 3       runs                             runs
 =====================  =============================  ===============================  ==============================
 
 The initialization after a core reset runs from the end of the reset until the
-walk of section 5 ends, and STATUS.INIT_BUSY is 1 for that time. Returns that
-arrive after the core leaves reset are counted in CNT_RET_DISABLED, because
-RETURN_ENABLE is 0. A return in the first 8 clk cycles after rst_n rises may be
+rasterizer ports reopen after the walk of section 5 and the 16-cycle stability
+wait of section 5.1, and STATUS.INIT_BUSY is 1 for that time. Counting the
+first clk edge that samples rst_n high as edge 1, the walk ends at edge 263 and
+the ports reopen at edge 282. A read with its access edge (Interface Specification,
+section 10) at edge 278 returns INIT_BUSY at 1, and one at edge 288 returns 0.
+A return is taken only if it is sampled from edge 282 on with RETURN_ENABLE at
+1, and the others that arrive after the core leaves reset are counted in
+CNT_RET_DISABLED. A return in the first 8 clk cycles after rst_n rises may be
 dropped without being counted.
 
 2.5 Register port crossing
@@ -712,8 +722,8 @@ Run           Stimulus and check
 workload      both ports sweep separate screen regions in raster order with the result ports always
               ready and returns delayed at random, prints FIGURE tiles_per_cycle over a window of 3,000
               cycles, and gives the activity for power
-latency       single requests to an idle block, including a lookup right behind a widening lookup of
-              the same tile, prints FIGURE latency_cycles as the largest seen
+latency       single requests to an idle block, including a lookup two edges behind a widening lookup
+              of the same tile, prints FIGURE latency_cycles as the largest seen
 random        random traffic on hot tiles that move between the ports, with random result readiness,
               then each result port stalled in turn for 2,000 cycles while the other keeps its rate
 directed      stencil operations on failing quads (shadow volumes, then a lighting pass), quads whose

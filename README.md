@@ -248,17 +248,14 @@ estimates.
   of issue, the store-busy term of return issue, and slot 6's user count and
   dirty bit) are shown unkillable by any input sequence in the
   specification, sections 4.3 and 4.4.
-- Two behaviours of the RTL differ from the specification's reset rules
-  (section 2.4), found by a short simulation of each case while the
-  interface's ordering tables were written (doc/interface.rst, section
-  10). The request and return ports keep transferring until the third clk
-  edge after rst_n falls, where the specification's table says that ready
-  is low and returns are dropped while rst_n is low. A register access
-  whose access edge lies 5 to 37 clk edges before rst_n falls can still be
-  acknowledged during the core reset, a write so acknowledged is lost and
-  a read returns reset values, where the specification says that csr_ack
-  is not given while rst_n is low. The testbench accepts both. The RTL is
-  frozen and has not been changed.
+- One behaviour of the RTL differs from the specification's reset rules
+  (section 2.4), found by a short simulation while the interface's
+  ordering tables were written (doc/interface.rst, section 10). A register
+  access whose access edge lies 5 to 37 clk edges before rst_n falls can
+  still be acknowledged during the core reset, a write so acknowledged is
+  lost and a read returns reset values, where the specification says that
+  csr_ack is not given while rst_n is low. The testbench accepts it. The
+  RTL is frozen and has not been changed.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command runs on a sample of each level's
