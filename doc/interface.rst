@@ -755,9 +755,10 @@ rst_n falling during transfers          The ports keep working until the third c
                                         returns transferred at those edges are lost, and results
                                         transferred there are delivered. After that edge,
                                         rastP_ready and resP_valid are 0 until the reset ends.
-A register access and rst_n             An access not yet acknowledged is performed once the      hiz_regs ack_level_q
-                                        core is out of reset, so its effect and read data follow
-                                        the reset.
+A register access and rst_n             An access not yet acknowledged when rst_n falls is        hiz_regs u_ack_sync,
+                                        performed once the core is out of reset, so its effect    cleared by rst_n
+                                        and read data follow the reset. csr_ack never rises
+                                        while rst_n is low.
 reg_rst_n and core traffic              Unaffected. Requests, returns, results, the register      reset of the reg_clk side
                                         file, the counters and the stores carry on.               only
 A register access and reg_rst_n         csr_ack falls by the third reg_clk edge after reg_rst_n   hiz_regs port_state_q and

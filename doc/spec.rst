@@ -98,9 +98,10 @@ by two plain flops. The plain flops bring the assertion to the synchronous
 resets on a clock edge as well, so that no register sees the reset change
 inside its setup window. The other registers have a synchronous reset from that
 output, and only control registers are reset. Datapath registers, the
-feedthrough and the synchronizers of the register port have no reset. The core
-reset is carried to the slices through two pipeline registers in the spine, and
-each slice registers its rst_n input once more.
+feedthrough and the request synchronizer of the register port have no reset.
+The acknowledge synchronizer is cleared asynchronously by rst_n (section 2.5).
+The core reset is carried to the slices through two pipeline registers in the
+spine, and each slice registers its rst_n input once more.
 
 The minimum length of each reset is given in the following table.
 
@@ -108,10 +109,7 @@ The minimum length of each reset is given in the following table.
 Reset       Domain       Minimum low time          Reason
 ==========  ===========  ========================  ==================================================
 rst_n       clk          64 clk cycles             covers the two plain flops, the spine reset pipeline
-                                                   and the slice input stage (under 10 cycles), and
-                                                   exceeds 4 reg_clk cycles, so that the register
-                                                   port sees the acknowledge that the core reset
-                                                   cleared before the core leaves reset
+                                                   and the slice input stage (under 10 cycles)
 reg_rst_n   reg_clk      4 reg_clk cycles          covers the two plain flops and the edges that
                                                    clear csr_ack and the request level, so that the
                                                    clk side sees the request low before the reg_clk
@@ -181,9 +179,14 @@ clk-domain register without reset while the acknowledge is high, so it is
 stable when the reg_clk side samples it. The protocol at the pins is given in
 the Interface Specification, section 9.
 
-While rst_n is low, the clk side gives no acknowledge. A pending access waits
-and is performed once the core is out of reset, so its effect and any read
-data follow the reset. While reg_rst_n is low, csr_ack is 0 and requests are
+While rst_n is low, the clk side gives no acknowledge. The acknowledge
+synchronizer on reg_clk is cleared as soon as rst_n falls and held clear
+until it rises, so an acknowledge that the clk side raised before the reset
+is never taken once rst_n is low. The request level stays high, and the
+access is performed again once the core is out of reset, so its effect and
+any read data follow the reset. An access acknowledged before rst_n fell is
+complete, and the reset then clears its effect like any other register
+state. While reg_rst_n is low, csr_ack is 0 and requests are
 ignored. An access that the clk side had already started completes there, and
 its acknowledge is discarded.
 

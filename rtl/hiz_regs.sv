@@ -18,6 +18,7 @@ module hiz_regs
   // Core
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        core_clear_n,
   input  logic                        scan_en,
 
   // Events
@@ -87,8 +88,16 @@ module hiz_regs
   end
 
   // Handshake
-  hiz_sync u_ack_sync (
+  // core_clear_n is rst_n from its pin. It clears the acknowledge
+  // synchronizer at once when rst_n falls and holds it clear until rst_n
+  // rises, so that an acknowledge raised before the core reset, whose access
+  // the reset then undoes, never completes the handshake. The request level
+  // stays high, and the clk side performs the access again once the core is
+  // out of reset. By then the core reset has cleared ack_level_q, so the
+  // release finds both stages and their input at 0.
+  hiz_sync_clear u_ack_sync (
     .clk      (reg_clk),
+    .clear_n  (core_clear_n),
     .data_in  (ack_level_q),
     .data_out (ack_sync)
   );
@@ -169,7 +178,8 @@ module hiz_regs
   // Access
   // --------------------------------------------------------------------------
   // A request that is pending while the core is in reset is performed once
-  // the reset ends, because the acknowledge level starts again at zero.
+  // the reset ends, because the acknowledge level starts again at zero and
+  // the reg_clk side has not taken an acknowledge raised before the reset.
   hiz_sync u_request_sync (
     .clk      (clk),
     .data_in  (request_level_q),

@@ -305,3 +305,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 8 passes (56,056 after pass 0); swapped top (copy): 4 slew pins (0.3296 ns), port register skew 57.0 ps, clock slew 51.0 ps at TT; first ECO pass 2,277, 887, 4,517 and 1,800 after its first four passes; drc and lvs not run on the top
      - 3,282 hold buffers from the tree, 810 on the global routes; first ECO pass: 166 new or resized cells, 302 nets
      - release_run_3.rst
+   * - regs_reset_1
+     - hiz_top
+     - RTL change after freeze in hiz_regs: the register port's acknowledge synchronizer is cleared by rst_n; the testbench's new accesses before a core reset fail on the frozen RTL and pass on the changed one
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - regs_reset_1.rst

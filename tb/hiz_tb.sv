@@ -159,11 +159,19 @@ module hiz_tb;
     end
   end
 
+  // reg_stretch_ns lengthens the next low phase of reg_clk once, which moves
+  // its phase to clk while the register port is idle
+  real reg_stretch_ns = 0.0;
+
   initial begin
     #(reg_phase_ns);
     forever begin
       reg_clk = ~reg_clk;
       #(reg_half_ns);
+      if (!reg_clk && reg_stretch_ns > 0.0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -343,6 +351,11 @@ module hiz_tb;
 
   task automatic core_reset(int length);
     @(posedge clk);
+    core_reset_now(length);
+  endtask
+
+  // The same reset, from the core clock edge at which it is called
+  task automatic core_reset_now(int length);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     bench::core_in_reset = 1'b1;
@@ -1306,8 +1319,89 @@ module hiz_tb;
     end
     bench::clear_depth_shadow = previous;
     drain();
+    access_before_reset();
     reset_pairs();
     first_cycles_after_reset();
+  endtask
+
+  // ==========================================================================
+  // A register access performed just before a core reset
+  // ==========================================================================
+  // csr_ack never rises while rst_n is low, at any point of any test
+  logic reset_fell = 1'b0;
+  logic acked_first = 1'b0;
+
+  always @(negedge rst_n) reset_fell = 1'b1;
+
+  always @(posedge csr_ack) begin
+    if (!reset_fell) acked_first = 1'b1;
+    if (rst_n !== 1'b1) bench::error("register port: csr_ack rose while rst_n was low");
+  end
+
+  // The access edge is the third clk edge after the third reg_clk edge that
+  // samples csr_req high. For each distance from 0 to 40 clk edges between
+  // the access edge and the edge after which rst_n falls, a write and then
+  // a read run across a core reset of the minimum length, each with reg_clk
+  // moved to a random phase. An access acknowledged before rst_n fell was
+  // undone by the reset. Any other one is performed after the reset: the
+  // write's value reads back, and the read returns the value after the
+  // reset.
+  task automatic access_before_reset();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic completed;
+    logic write;
+    logic acked_before;
+    int acked_count [2];
+
+    bench::expect_held = 1'b0;
+    bench::return_percent = 0;
+    bench::stop_sources();
+    drain();
+    acked_count = '{0, 0};
+    for (int distance = 0; distance <= 40; distance++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write = (kind == 0);
+        csr_write(ADDR_CLEAR_STENCIL, 32'h0000_005A);
+        reg_stretch_ns = real'($urandom_range(1, 1000)) * period_ns / 1000.0;
+        repeat (3) @(posedge reg_clk);
+        reset_fell = 1'b0;
+        acked_first = 1'b0;
+        fork
+          begin
+            csr_transfer(write, ADDR_CLEAR_STENCIL, 32'h0000_0068, data, completed);
+            if (!completed) bench::error("register access across a core reset aborted");
+          end
+          begin
+            int sampled;
+            sampled = 0;
+            while (sampled < 3) begin
+              @(posedge reg_clk);
+              if (csr_req) sampled++;
+            end
+            repeat (3 + distance) @(posedge clk);
+            core_reset_now(CORE_RESET_CYCLES);
+          end
+        join
+        acked_before = acked_first;
+        if (acked_before) acked_count[kind]++;
+        wait_init_done();
+        if (write) begin
+          csr_read(ADDR_CLEAR_STENCIL, data);
+          expected = acked_before ? 32'h0 : 32'h0000_0068;
+          if (data !== expected)
+            bench::error($sformatf("write %0d clk edges before a core reset: CLEAR_STENCIL %08h, expected %08h",
+                                   distance, data, expected));
+        end else begin
+          expected = acked_before ? 32'h0000_005A : 32'h0;
+          if (data !== expected)
+            bench::error($sformatf("read %0d clk edges before a core reset returned %08h, expected %08h",
+                                   distance, data, expected));
+        end
+      end
+    end
+    $display("access before a core reset: %0d writes and %0d reads of 41 acknowledged before rst_n fell",
+             acked_count[0], acked_count[1]);
   endtask
 
   // ==========================================================================

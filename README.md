@@ -89,9 +89,13 @@ times of release_run_2, the whole run would have taken about eight hours
 or more, longer than a working session (runs/release_run_3). These are
 not release figures, and no view was made from that build.
 
-The RTL was frozen at commit e7e23d5 (LANES = 8). Since then only
-simulation code changed: the checks of every unit now arm after eight
-cycles of reset (commit dabc91f).
+The RTL was frozen at commit e7e23d5 (LANES = 8). Since then the checks of
+every unit arm after eight cycles of reset (commit dabc91f, simulation
+code only), and the register block's acknowledge synchronizer is cleared
+by rst_n, so that csr_ack is never given during a core reset and an access
+not acknowledged when rst_n falls is performed after it (runs/regs_reset_1,
+a failing test as its reason). No layout of this README's figures holds
+that change.
 
 The top has had eight attempts at a routed top since the slice
 views changed (top_route_4, 5, 6, 8, 11 and 12, release_run_1 and
@@ -248,14 +252,12 @@ estimates.
   of issue, the store-busy term of return issue, and slot 6's user count and
   dirty bit) are shown unkillable by any input sequence in the
   specification, sections 4.3 and 4.4.
-- One behaviour of the RTL differs from the specification's reset rules
-  (section 2.4), found by a short simulation while the interface's
-  ordering tables were written (doc/interface.rst, section 10). A register
-  access whose access edge lies 5 to 37 clk edges before rst_n falls can
-  still be acknowledged during the core reset, a write so acknowledged is
-  lost and a read returns reset values, where the specification says that
-  csr_ack is not given while rst_n is low. The testbench accepts it. The
-  RTL is frozen and has not been changed.
+- The register port's state machine on reg_clk samples the acknowledge
+  synchronizer, which rst_n now clears asynchronously. If rst_n falls
+  inside the setup or hold window of the reg_clk edge at which an
+  acknowledge would be taken, its registers can resolve differently from
+  one another (runs/regs_reset_1, section 4). Found by reasoning, with no
+  test.
 - Each rail's bumps stand 50 um apart in rows, but every fourth column
   step is 56 um, against the specification's 50 um.
 - The DRC deck of the sign-off command runs on a sample of each level's
