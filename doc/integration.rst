@@ -717,6 +717,15 @@ to that limit. ASAP7 gives one set of extraction rules, so the SPEF is the
 same at every corner. Timing that passes through the SRAM rests on its
 typical-only view and is an estimate.
 
+The setup and hold checks of the slice's inputs include the slice's own OCV,
+5% on cells and nets and 10% on the SRAM, because they are taken from models
+written on delays that carry these derates. The clock-to-output arcs hold the
+slice's latest arrival without OCV, and the integrator derates them by 0.87
+early and 1.05 late, as the top's constraints do. The early factor is below
+0.95 because the slice's earliest arrival with OCV at an output is as low as
+0.879 of the arc at SS. The flow checks both factors against the slice's own
+arrivals with OCV at every output when it writes the views.
+
 make views reads each view once by its consumer, as the following table
 shows, and fails when any read fails.
 

@@ -136,9 +136,8 @@ export TOP_PORT_SKEW_PS      ?= 40
 export TOP_CLOCK_COPY_REACH  ?= 45
 export TOP_ECO_PORT_MOVES    ?= 0
 # Setup slack in ps to which the ECO's threshold swaps repair
-# (flow/top/eco_swap.tcl); flat timing read a path into a slice 11.8 ps
-# worse than the top with the slice views (top_route_11)
-export TOP_ECO_SETUP_MARGIN_PS ?= 15
+# (flow/top/eco_swap.tcl)
+export TOP_ECO_SETUP_MARGIN_PS ?= 5
 # Target in ps of the ECO's judged clock cell swaps for port register skew
 # (flow/top/clock_flavours.tcl). The flow's port registers (2,775 on
 # release_run_2) have their mean about 10 ps later than sign-off's (2,349):

@@ -35,15 +35,23 @@ SLICE_DB ?= $(lastword $(sort $(wildcard $(PROJECT_ROOT)/build/flow_slice/[3-6]_
 TOP_VIEW_FILES = $(TOP_VIEWS)/hiz_slice.lef \
                  $(foreach corner,slow typical fast,$(TOP_VIEWS)/hiz_slice_$(corner).lib)
 
-$(TOP_VIEW_FILES) &: $(SLICE_DB) flow/top/slice_abstract.tcl flow/top/slice_view_tables.py flow/constraints/hiz_slice.sdc
+$(TOP_VIEW_FILES) &: $(SLICE_DB) flow/top/slice_abstract.tcl flow/top/slice_view_tables.py flow/top/sdf_derate.tcl \
+                     flow/constraints/hiz_slice.sdc flow/constraints/hiz_top.sdc
 	@test -n "$(SLICE_DB)" || { echo "top-slice-views: no slice database yet"; exit 1; }
 	mkdir -p $(TOP_VIEWS)
+	pids=""; \
 	for corner in slow typical fast; do \
 	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(PROJECT_ROOT)/flow/constraints/hiz_slice.sdc \
+	  TOP_SDC=$(PROJECT_ROOT)/flow/constraints/hiz_top.sdc \
 	  SLICE_VIEWS=$(TOP_VIEWS) SLICE_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit -threads 4 -log $(TOP_VIEWS)/abstract_$$corner.log \
-	    flow/top/slice_abstract.tcl || exit 1; \
-	done
+	    flow/top/slice_abstract.tcl > $(TOP_VIEWS)/abstract_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^slice_abstract: [0-9]* outputs\|FAIL\|Error" $(TOP_VIEWS)/abstract_*.out; \
+	if [ $$status -ne 0 ]; then rm -f $(TOP_VIEWS)/hiz_slice*.lib; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Flow stages

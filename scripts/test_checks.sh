@@ -119,5 +119,11 @@ expect_failure integration_figures \
   env INTEGRATION_DB="$slice_build/3_place.odb" INTEGRATION_SLICE_DB="$slice_build/3_place.odb" \
   openroad -no_splash -exit -threads 2 scripts/integration_figures.tcl
 
+expect_failure slice_arc_derates \
+  env SLICE_DB="$slice_build/3_place.odb" SLICE_SDC=flow/constraints/hiz_slice.sdc \
+      TOP_SDC=tests/cases/slice_arc_derates_high.sdc SLICE_VIEWS=build/test_checks/slice_views \
+      SLICE_CORNER=fast PLATFORM_DIR=build/platform/asap7 \
+  openroad -no_splash -exit -threads 4 flow/top/slice_abstract.tcl
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -46,8 +46,24 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs sit inside the slices, whose timing views carry their 10%
-# derate. They are derated here only where a flat netlist loads their view.
+# The slices' timing views hold their input checks with the slice's own
+# OCV, 10% on the SRAM and 5% on the rest, and their clock-to-output arcs
+# with the slice's latest arrival and no OCV. Those arcs are derated here.
+# The early factor also covers the slice's earliest arrival, which is up to
+# 12% under the arc at SS (res0_data[11] of the routed slice, 324.2 ps with
+# OCV against 369.0 ps, and 0.873 of the arc on the placed slice), so it is
+# 0.87. The stage that writes the views stops if the two factors do not
+# cover the slice's own arrivals with OCV at every output and corner.
+set slice_arc_early 0.87
+set slice_arc_late  1.05
+set slice_cells [get_lib_cells -quiet */hiz_slice]
+if {[llength $slice_cells]} {
+  set_timing_derate -early $slice_arc_early -cell_delay $slice_cells
+  set_timing_derate -late  $slice_arc_late  -cell_delay $slice_cells
+}
+
+# The SRAMs sit inside the slices, whose views hold their derate. They are
+# derated here only where a flat netlist loads their view.
 set sram_cells [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $sram_cells]} {
   set_timing_derate -early 0.90 -cell_delay $sram_cells

@@ -22,9 +22,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 report_state "routed"
 
-# A routed top that meets setup, hold (with the slices' arcs at the early
-# derate of 0.91 used below), slew and clock slew needs no repair, and
-# routing it again would only cost time: it passes through unchanged.
+# A routed top that meets setup, hold, slew and clock slew needs no repair,
+# and routing it again would only cost time: it passes through unchanged.
 proc far_clock_pins {threshold} {
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -34,7 +33,6 @@ proc far_clock_pins {threshold} {
   }
   return $count
 }
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 # Port registers of clk more than TOP_PORT_SKEW_PS from their mean are
 # moved to a nearer leaf net (flow/top/clock_balance.tcl)
 proc port_skew_spread {clock} {
@@ -48,7 +46,6 @@ set clean [expr {[port_skew_spread clk] <= $::env(TOP_PORT_SKEW_PS)
                  && [sta::worst_slack -corner slow -min] >= 0.0
                  && [sta::max_slew_violation_count] == 0
                  && [far_clock_pins 100.0] == 0}]
-set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 if {$clean} {
   utl::report "eco: nothing to repair, the routed database passes through"
   file delete -force $results/5_5_eco_placed.odb $results/5_5_eco_cells.txt
@@ -95,13 +92,6 @@ report_state "slew repaired"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
 report_state "setup repaired"
 
-# The slice view's clock-to-output arcs come from the slice's late
-# analysis, whose delays are about 4% longer than its early ones (427.6
-# against 410.0 ps to store_busy at SS), so hold on slice outputs read up to
-# 15 ps better than flat timing. Hold repair takes the slices' arcs at an
-# early derate of 0.91 in place of 0.95.
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
-report_state "slice arcs derated for hold"
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 report_state "hold repaired"
 

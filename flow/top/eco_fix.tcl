@@ -32,9 +32,8 @@
 #     where that is not enough and their port registers are early, a delay
 #     buffer at their clock input;
 #  4. slew repair to 10% under the limit and hold repair to
-#     TOP_ECO_FIX_HOLD_MARGIN_PS, with the slices' arcs at the early derate
-#     of 0.91 (as in flow/top/grt_repair.tcl), in up to
-#     TOP_ECO_FIX_HOLD_ROUNDS rounds, each legalized and estimated again.
+#     TOP_ECO_FIX_HOLD_MARGIN_PS, in up to TOP_ECO_FIX_HOLD_ROUNDS rounds,
+#     each legalized and estimated again.
 # New and resized cells are legalized with every other cell locked. Only the
 # nets whose pins changed, or whose cells moved, lose their wires; the
 # global router routes just those (it leaves routed nets alone), and the
@@ -584,15 +583,13 @@ if {[sta::max_slew_violation_count] > 0} {
   set upsized [upsize_slow_drivers $::env(TOP_ECO_FIX_SLEW_MARGIN)]
   report_state "$upsized drivers of slow nets upsized"
 }
-# Hold is judged, and repaired, with the slices' arcs at 0.91 and the
-# port margin; both are restored after.
+# Hold is judged, and repaired, with the port margin, which is restored
+# after
 proc hold_conditions {on} {
   if {$on} {
-    set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(TOP_ECO_FIX_PORT_HOLD_PS)}] [port_hold_inputs]
   } else {
     set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
-    set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
   }
 }
 
@@ -713,7 +710,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_FIX_HOLD_ROUNDS)} {incr round} {
   hold_conditions 1
   set fast [sta::worst_slack -corner fast -min]
   set slow [sta::worst_slack -corner slow -min]
-  utl::report [format "eco_fix.tcl: hold round %d with the slices' arcs at 0.91 and the port margin: %.2f ps at fast, %.2f ps at slow" \
+  utl::report [format "eco_fix.tcl: hold round %d with the port margin: %.2f ps at fast, %.2f ps at slow" \
                  $round $fast $slow]
   if {$fast >= 0.0 && $slow >= 0.0} {
     hold_conditions 0

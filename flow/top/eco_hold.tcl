@@ -20,10 +20,7 @@
 # This stage reads the routed top after the swaps (5_route.odb) with the
 # stage's own extraction (5_3_fillcell.spef, which the swaps leave valid),
 # repairs slew to 10% under the limit and inserts hold buffers. The new and
-# resized cells are legalized with every other cell locked. The slices'
-# clock-to-output arcs are taken at an early derate of 0.91 (as in the
-# repair on the global routes), so that flat timing, which reads the
-# slices' early arcs, gains the same margin. The new cells are written to
+# resized cells are legalized with every other cell locked. The new cells are written to
 # 5_5_eco_cells.txt and flow/top/eco_route.tcl routes their nets and those
 # of the cells beside them. When hold is met at both corners and no pin
 # misses the slew limit, the stage writes nothing and the routed database
@@ -46,11 +43,9 @@ source [file join [file dirname [info script]] repair_procs.tcl]
 report_state "swapped"
 
 set margin $::env(TOP_ECO_HOLD_MARGIN_PS)
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 set hold_fast [sta::worst_slack -corner fast -min]
 set hold_slow [sta::worst_slack -corner slow -min]
-utl::report [format "eco_hold.tcl: hold with the slices' arcs at 0.91: %.2f ps at fast, %.2f ps at slow" \
-               $hold_fast $hold_slow]
+utl::report [format "eco_hold.tcl: hold %.2f ps at fast, %.2f ps at slow" $hold_fast $hold_slow]
 file delete -force $results/5_5_eco_placed.odb $results/5_5_eco_cells.txt
 set slew_misses [sta::max_slew_violation_count]
 if {$hold_fast >= 0.0 && $hold_slow >= 0.0 && $slew_misses == 0} {
@@ -66,14 +61,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 if {$slew_misses > 0} {
   repair_design -slew_margin 10 -verbose
   report_state "slew repaired, on the new cells' placement estimate"
 }
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
-set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 report_state "hold buffers inserted, on the new cells' placement estimate"
 
 set changed {}

@@ -134,11 +134,6 @@ proc path_instances {paths outputs_only} {
   }
   return [dict values $instances]
 }
-# The margin is TOP_ECO_SETUP_MARGIN_PS. At 5 ps, top_route_11's ECO left
-# the top at +6.4 ps setup on u_upd_router.g_return[1].data_q[65] to
-# u_slice3/upd1_data[65], and flat timing read the same path into the
-# slice's register at -5.4 ps, 11.8 ps worse than the slice's timing view
-# gives at its pin. The margin covers that difference.
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
 set swaps 0
 proc undo_swaps {changes} {
@@ -206,10 +201,8 @@ incr clock_swaps [expr {$judged + $judged_skew + $judged_slew}]
 
 # Hold at FF and SS: cells on paths that miss hold move one step slower,
 # where the setup slack at SS through their output stays above the margin
-# after the swap; a swap that breaks it is undone. The slices' arcs are
-# taken at the early derate of 0.91, as in flow/top/grt_repair.tcl.
+# after the swap; a swap that breaks it is undone.
 set hold_margin 3.0
-set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
 for {set round 1} {$round <= 6} {incr round} {
   set changes {}
   set setup_before [sta::worst_slack -corner slow -max]
@@ -257,7 +250,6 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
-set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
 
 # Slew: the driver of each pin over the limit moves one step faster
 foreach net [slew_violator_nets] {

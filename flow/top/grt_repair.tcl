@@ -136,13 +136,6 @@ proc repair_round {round} {
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, setup repaired"
 
-  # The slice view's clock-to-output arcs come from the slice's late
-  # analysis, whose delays are about 4% longer than its early ones (427.6
-  # against 410.0 ps to store_busy at SS), so hold on slice outputs reads
-  # up to 15 ps better than flat timing. Hold repair takes the slices' arcs
-  # at an early derate of 0.91 in place of the constraints' 0.95, which is
-  # restored before the constraints are written.
-  #
   # Paths from the clk input ports read up to 15 ps worse at sign-off than
   # here: top_route_12 left rbe1_data[32] at +10.0 ps on the global routes
   # and sign-off read it at -4.3 ps at SS, after the detailed route and
@@ -150,12 +143,10 @@ proc repair_round {round} {
   # against the reference that the input delays count from. For hold
   # repair alone, their minimum input delay is lowered by
   # TOP_PORT_HOLD_MARGIN_PS and restored to the constraints' 0 after it.
-  set_timing_derate -early 0.91 -cell_delay [get_cells u_slice*]
   set port_margin [expr {-1.0 * $::env(TOP_PORT_HOLD_MARGIN_PS)}]
   set_input_delay {*}[at_mean_arrival clk] -min $port_margin [port_hold_inputs]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
   set_input_delay {*}[at_mean_arrival clk] -min 0 [port_hold_inputs]
-  set_timing_derate -early 0.95 -cell_delay [get_cells u_slice*]
   report_state "round $round, hold repaired"
 
   # Hold buffers can load a net past its limit, and the buffers that mend

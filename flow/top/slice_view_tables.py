@@ -10,9 +10,12 @@ writes a single view whose constraints are tables over the constrained pin
 transition, with a max_transition on every data input. Usage:
 
     slice_view_tables.py OUT MAX_TRANSITION SLEW=VIEW [SLEW=VIEW ...]
+                         [--checks SLEW=VIEW [SLEW=VIEW ...]]
 
 The view at the smallest transition supplies everything but the constraint
-tables. The script stops on any pin, arc or value that the views do not
+tables. With --checks, the constraint values come from the views after it,
+written at the same transitions on delays with OCV, and the others give the
+rest. The script stops on any pin, arc or value that the views do not
 share.
 """
 
@@ -70,23 +73,17 @@ def constraints(text):
 
 def main(argv):
     if len(argv) < 4:
-        fail("usage: OUT MAX_TRANSITION SLEW=VIEW SLEW=VIEW ...")
+        fail("usage: OUT MAX_TRANSITION SLEW=VIEW SLEW=VIEW ... [--checks SLEW=VIEW ...]")
     out_path, max_transition = argv[1], float(argv[2])
-    views = []
-    for item in argv[3:]:
-        slew, _, path = item.partition("=")
-        try:
-            views.append((float(slew), path))
-        except ValueError:
-            fail(f"bad view argument {item}")
-    views.sort()
-    if len(views) < 2 or len({slew for slew, _ in views}) != len(views):
-        fail("at least two views at distinct transitions are needed")
-
-    texts = []
-    for _, path in views:
-        with open(path) as handle:
-            texts.append(handle.read())
+    items = argv[3:]
+    check_items = []
+    if "--checks" in items:
+        position = items.index("--checks")
+        items, check_items = items[:position], items[position + 1:]
+        if not check_items:
+            fail("--checks names no view")
+    views = view_list(items)
+    texts = read_views(views)
     tables = [constraints(text) for text in texts]
     if not tables[0]:
         fail(f"{views[0][1]} holds no setup or hold constraint")
@@ -99,6 +96,17 @@ def main(argv):
     for (slew, path), text in zip(views[1:], blank[1:]):
         if text != blank[0]:
             fail(f"{path} differs from {views[0][1]} outside the constraints")
+
+    # Constraint values with OCV, at the same transitions and on the same arcs
+    if check_items:
+        check_views = view_list(check_items)
+        if [slew for slew, _ in check_views] != [slew for slew, _ in views]:
+            fail("the --checks views are not at the transitions of the others")
+        check_tables = [constraints(text) for text in read_views(check_views)]
+        for (slew, path), table in zip(check_views, check_tables):
+            if table.keys() != tables[0].keys():
+                fail(f"{path} constrains other pins than {views[0][1]}")
+        tables = check_tables
 
     index = ", ".join(f"{slew:.3f}" for slew, _ in views)
     template = (
@@ -128,6 +136,29 @@ def main(argv):
     count = len(tables[0]) // 2
     print(f"slice_view_tables.py: {count} constraint arcs as tables over {len(views)} transitions, "
           f"max_transition {max_transition:g} on data inputs, written to {out_path}")
+
+
+def view_list(items):
+    """[(slew, path)] sorted by slew, at least two distinct transitions."""
+    views = []
+    for item in items:
+        slew, _, path = item.partition("=")
+        try:
+            views.append((float(slew), path))
+        except ValueError:
+            fail(f"bad view argument {item}")
+    views.sort()
+    if len(views) < 2 or len({slew for slew, _ in views}) != len(views):
+        fail("at least two views at distinct transitions are needed")
+    return views
+
+
+def read_views(views):
+    texts = []
+    for _, path in views:
+        with open(path) as handle:
+            texts.append(handle.read())
+    return texts
 
 
 def rewrite_pin(name, block, tables, index, max_transition, clock_pins):

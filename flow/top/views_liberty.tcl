@@ -178,6 +178,8 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */hiz_slice]
+set_timing_derate -late  1.0 -cell_delay [get_lib_cells */hiz_slice]
 
 set sweep_loads {1 2 4 8 16 32 64}
 set sweep {}
@@ -228,103 +230,15 @@ proc output_group {name side} {
 # their arcs come from a second model, written on delays that carry the
 # SDC's derates (early on minimum, late on maximum delays) from the SDF.
 
-# A cell with several arcs between two pins gets an IOPATH for each arc
-# condition, and one without a condition, which read_sdf puts on every arc
-# of the pair. Where read_sdf cannot match a condition, that arc keeps the
-# unconditional value, so it becomes the least minimum and the greatest
-# maximum over the pair's arcs, the delays that the timer itself takes for
-# arcs of one sense. Conditions that match, such as an XOR's, stay exact.
-set handle [open $sdf]
-set lines  [split [read $handle] \n]
-close $handle
+# The slices' arcs take the factors of the top's constraints
+source [file join [file dirname [info script]] sdf_derate.tcl]
+set derated $work/hiz_top_${corner}_derated.sdf
+sdf_derate $sdf $derated 0.95 1.05 [dict create hiz_slice [slice_arc_derates $top_sdc]]
 
-set value_pattern {\(\)|\(([-0-9.e]+)::([-0-9.e]+)\)}
-set path_pattern  {\(IOPATH\s+(\([a-z]+ \S+\)|\S+)\s+(\S+)\s+(.*)$}
-set instance ""
-set worst    {}
-foreach line $lines {
-  if {[regexp {^\s*\(INSTANCE\s*(.*?)\)\s*$} $line -> instance]} {
-    continue
-  }
-  if {[regexp $path_pattern $line -> from to values]} {
-    set key   [list $instance $from $to]
-    set index 0
-    foreach {whole minimum maximum} [regexp -all -inline $value_pattern $values] {
-      if {$whole ne "()"} {
-        if {[dict exists $worst $key $index]} {
-          lassign [dict get $worst $key $index] low high
-          set minimum [expr {min($minimum, $low)}]
-          set maximum [expr {max($maximum, $high)}]
-        }
-        dict set worst $key $index [list $minimum $maximum]
-      }
-      incr index
-    }
-  }
-}
-
-set early       0.95
-set late        1.05
-set derated     $work/hiz_top_${corner}_derated.sdf
-set output      [open $derated w]
-set conditional 0
-foreach line $lines {
-  if {[regexp {^\s*\(INSTANCE\s*(.*?)\)\s*$} $line -> instance]} {
-    puts $output $line
-    continue
-  }
-  if {[regexp {^\s*\(COND } $line] && ![regexp {IOPATH} $line]} {
-    set conditional 1
-    puts $output $line
-    continue
-  }
-  set unconditional [expr {[regexp $path_pattern $line -> from to] && !$conditional}]
-  set conditional   0
-  if {[regexp {\((IOPATH|INTERCONNECT) } $line]} {
-    set scaled ""
-    set start  0
-    set index  0
-    foreach {whole minimum maximum} [regexp -all -inline -indices $value_pattern $line] {
-      lassign $whole first last
-      set text [string range $line $first $last]
-      if {$text ne "()"} {
-        set low  [string range $line {*}$minimum]
-        set high [string range $line {*}$maximum]
-        if {$unconditional} {
-          lassign [dict get $worst [list $instance $from $to] $index] low high
-        }
-        set text [format "(%.6f::%.6f)" [expr {$low * $early}] [expr {$high * $late}]]
-      }
-      append scaled [string range $line $start [expr {$first - 1}]] $text
-      set start [expr {$last + 1}]
-      incr index
-    }
-    set line $scaled[string range $line $start end]
-  }
-  puts $output $line
-}
-close $output
-unset lines
-
-# Conditions that read_sdf cannot match are covered as said above
+# Conditions that read_sdf cannot match are covered as said there
 suppress_message STA 191
 read_sdf $derated
-
-# A delay that the SDF misses would keep its value without OCV. The report
-# also counts the non-sequential checks between the reset synchronizers'
-# set and clear pins, which carry no delay.
-sta::redirect_string_begin
-report_annotated_delay -cell -net -report_unannotated -max_lines 1000
-set annotation [sta::redirect_string_end]
-if {![regexp -line {^\s*cell arcs\s+(\d+)\s+(\d+)\s+(\d+)} $annotation -> total annotated missing]} {
-  error "views_liberty: the annotation report has no line for cell arcs"
-}
-set unannotated [lindex [regexp -inline {Unannotated Arcs\n(.*)$} $annotation] 1]
-set delays      [lsearch -all -inline -not -regexp [split [string trim $unannotated] \n] {^\s*non-sequential }]
-if {$missing > 1000 || [llength $delays]} {
-  puts $annotation
-  error "views_liberty: [llength $delays] delays are not annotated from the derated SDF"
-}
+set total [sdf_check_annotation views_liberty]
 puts "views_liberty: $total cell arcs annotated from the derated SDF"
 
 set derated_model $work/hiz_top_${corner}_derated.lib
