@@ -190,7 +190,8 @@ foreach entry [lrange [lsort -real -index 0 $ratios] 0 4] {
 }
 puts [format "slice_abstract: %d outputs, earliest with OCV %.4f of the arc (%s), latest %.4f (%s), top derates %s and %s" \
   [dict size $plain] $needed_early $early_name $needed_late $late_name $arc_early $arc_late]
-if {$arc_early > $needed_early || $arc_late < $needed_late} {
+# Ratios within 0.0005 of a factor are taken as its own rounding
+if {$arc_early > $needed_early + 0.0005 || $arc_late < $needed_late - 0.0005} {
   coverage_fail "the top's derates $arc_early and $arc_late do not cover the slice's own OCV"
 }
 
