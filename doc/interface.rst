@@ -512,7 +512,7 @@ walk that follows the reset.
 
 A write of 1 to COMMAND.INIT clears RETURN_ENABLE and sets INIT_BUSY at once.
 Both rasterizer ports drop ready within a few cycles of the write and keep it
-at 0 until the walk ends. Results already produced keep leaving on the result
+at 0 until they reopen after the walk. Results already produced keep leaving on the result
 ports. When INIT_BUSY
 falls, all entries hold the clear value if CLEAR_DEPTH.VALID was 1, else the
 widest summary, with generation 0. The walk and the drain before it are
@@ -672,8 +672,8 @@ A register write and a read             The port performs one access for each ha
 A read and a change by the block        The read returns the register as it stood before its      hiz_regs rdata_hold_q
                                         access edge. A change by the block at that edge, such as
                                         a counter step, INIT_BUSY falling or RETURN_ENABLE
-                                        cleared at the start of a walk, is seen by the next
-                                        read.
+                                        cleared at the start of a requested walk, is seen by the
+                                        next read.
 A counter read and counted events       The count holds every event before the rise of csr_req    hiz_regs accepted_q and
                                         and none after the rise of csr_ack, and either outcome    sent_q, hiz_event_counter
                                         is allowed in between. Requests and results are counted   step_q
@@ -705,9 +705,9 @@ A return during the walk                Dropped and counted in CNT_RET_DISABLED,
 A lookup and an INIT write              The last request is transferred at the first clk edge     hiz_regs port_open_q,
                                         after the access edge of the write, before csr_ack        hiz_skid_buffer ready_q
                                         rises, and rastP_ready is 0 from that edge until the
-                                        walk ends. Every request transferred before ready falls
-                                        is processed before the walk, and its result is
-                                        delivered.
+                                        ports reopen after the walk. Every request transferred
+                                        before ready falls is processed before the walk, and its
+                                        result is delivered.
 A result port and an initialization     The walk starts only when no tile waits in a slice or in  hiz_regs drained_q and
                                         the distributor, and a slice issues a tile only with      spine_idle_q
                                         room for its result. A result port held not ready can
@@ -731,9 +731,11 @@ RETURN_ENABLE written while INIT_BUSY   During a requested initialization, a wri
                                         walk and are taken from then on.
 COMMAND.INIT written while INIT_BUSY    The write joins the initialization in progress if its     hiz_regs init_pending_q
                                         walk has not started, or else starts one more after it.
-                                        INIT_BUSY stays 1 until the last walk ends.
+                                        INIT_BUSY stays 1 until the ports reopen after the last
+                                        walk.
 A STATUS read and an INIT write         A read started after the acknowledge of the write         hiz_regs init_busy
-                                        returns INIT_BUSY at 1 until the last walk ends.
+                                        returns INIT_BUSY at 1 until the ports reopen after the
+                                        last walk.
 A core reset and an initialization      The reset ends the walk in progress and drops an          hiz_regs init_state_q,
                                         initialization that was requested and not yet started.    hiz_summary_store
                                         The walk after the reset writes the widest summary.       walk_widest
