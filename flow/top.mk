@@ -138,7 +138,12 @@ TOP_ECO_HOLD           ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 5
 # With TOP_ECO_FIX = 1, the swaps are followed by the ECO with new and
 # resized cells (flow/top/eco_fix.tcl): slow clock pins, clock gate
-# enables, slew and hold, routed again only where pins changed. It is tried
+# enables, slew and hold, routed again only where pins changed. It is off
+# in make signoff, which must end within a working session: in
+# release_run_3 its first pass had 302 nets to route and its detailed
+# router, walking the whole die in about 20 minutes a pass, stood at 1,800
+# violations after four passes (2,277, 887, 4,517, 1,800) when the run was
+# stopped. It is tried
 # again with the nets of the pins that the router stops on (DRT-1231), up
 # to TOP_ECO_FIX_TRIES times; its result is extracted and swapped once
 # more, and written as 5_route.odb. On a copy of release_run_2's routed top
@@ -150,7 +155,7 @@ TOP_ECO_HOLD_MARGIN_PS ?= 5
 # driver's net, whose estimate then moves the arrivals below it. Feeds one
 # level up (TOP_ECO_FIX_RETAP) made top_eco_9 worse and stay off. Hold
 # buffers go beside their registers (TOP_ECO_FIX_HOLD_MODE loads).
-export TOP_ECO_FIX                 ?= 1
+export TOP_ECO_FIX                 ?= 0
 export TOP_ECO_FIX_SKEW_PS         ?= 35
 export TOP_ECO_CLOCK_SLEW_PS       ?= 65
 export TOP_ECO_CLOCK_FAR_UM        ?= 1000

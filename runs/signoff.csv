@@ -6,13 +6,13 @@ hiz_slice,core_area_um2,18312.7
 hiz_slice,die_area_um2,18312.7
 hiz_slice,excepted_endpoints,0
 hiz_slice,exceptions,2
-hiz_slice,hold_slack_ns,0.010283
+hiz_slice,hold_slack_ns,0.010281
 hiz_slice,period_ns,1
 hiz_slice,power_mw,48.1899
 hiz_slice,setup_slack_ns,0.004039
 hiz_slice,synth_cells,27123
 hiz_slice,timed_endpoints,17698
-hiz_slice,wire_length_um,231682
+hiz_slice,wire_length_um,231672
 hiz_top,bench_latency_cycles,8
 hiz_top,bench_tiles_per_cycle,2
 hiz_top,cell_area_um2,6166.1
