@@ -79,7 +79,7 @@ for mode in func shift; do
   for corner in SS FF; do
     if [ "$corner" = SS ]; then corner_libs=$slow_libs; else corner_libs=$fast_libs; fi
     (
-      FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=$(echo $corner_libs) \
+      FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=$(echo $corner_libs) FLAT_WORK=$logs \
         timeout "$timeout" sta -no_splash -exit scripts/flat_timing.tcl > "$logs/$mode.$corner.log" 2>&1
       echo $? > "$logs/$mode.$corner.rc"
     ) &

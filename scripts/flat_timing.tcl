@@ -86,9 +86,23 @@ if {![llength [get_cells -quiet [get_full_name [lindex $slices 0]]/*]]} {
 # registers as well. The SDC that the top's sign-off wrote names the clock
 # pin that it chose among the top's registers, so it is read instead. The
 # sign-off writes it in ns and fF.
+#
+# Its derates of the hiz_slice view's arcs have no cell to act on here,
+# where each slice's own cells carry the SDC's derates, so they are left
+# out.
+set handle [open $sdc]
+set text   [read $handle]
+close $handle
+set view_derates [regsub -all -line {^set_timing_derate .*\[get_lib_cells \{hiz_slice_[a-z]+/hiz_slice\}\]\s*$} $text {} text]
+puts "flat_timing: $view_derates derates of the slice view left out of $sdc"
+set flat_sdc [file join [setting FLAT_WORK /tmp] flat_${mode}_$corner.sdc]
+set handle [open $flat_sdc w]
+puts $handle $text
+close $handle
+
 set_cmd_units -time ns -capacitance fF -resistance kohm
 sta::redirect_string_begin
-set failed [catch {source $sdc} message]
+set failed [catch {source $flat_sdc} message]
 set messages [sta::redirect_string_end]
 set_cmd_units -time ps -capacitance fF -resistance kohm
 if {$failed} {
@@ -102,7 +116,7 @@ if {![llength [all_clocks]]} {
 }
 
 # Every object of the SDC must be found in the flat netlist
-set stream [open $sdc]
+set stream [open $flat_sdc]
 set sdc_text [read $stream]
 close $stream
 set named {}
@@ -118,7 +132,7 @@ dict for {kind names} $named {
   }
 }
 if {[llength $missing]} {
-  stop "[llength $missing] objects of $sdc are not in the flat netlist, such as [lrange $missing 0 2]"
+  stop "[llength $missing] objects of $flat_sdc are not in the flat netlist, such as [lrange $missing 0 2]"
 }
 
 # SRAM derate restated, since the top's sign-off times no SRAM instance

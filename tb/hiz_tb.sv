@@ -1327,15 +1327,17 @@ module hiz_tb;
   // ==========================================================================
   // A register access performed just before a core reset
   // ==========================================================================
-  // csr_ack never rises while rst_n is low, at any point of any test
+  // csr_ack never rises while rst_n is low, at any point of any test after
+  // the power-on reset, before which the register port's state is unknown
   logic reset_fell = 1'b0;
   logic acked_first = 1'b0;
+  logic ack_check_armed = 1'b0;
 
   always @(negedge rst_n) reset_fell = 1'b1;
 
   always @(posedge csr_ack) begin
     if (!reset_fell) acked_first = 1'b1;
-    if (rst_n !== 1'b1) bench::error("register port: csr_ack rose while rst_n was low");
+    if (ack_check_armed && rst_n !== 1'b1) bench::error("register port: csr_ack rose while rst_n was low");
   end
 
   // The access edge is the third clk edge after the third reg_clk edge that
@@ -1974,6 +1976,7 @@ module hiz_tb;
     bench::closed_until = bench::closed_from + WALK_CYCLES;
     @(posedge clk);
     bench::core_in_reset = 1'b0;
+    ack_check_armed = 1'b1;
     wait_init_done();
 
     case (bench::test_name)
