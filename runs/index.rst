@@ -315,3 +315,13 @@ A dash means that the stage was not reached.
      - \-
      - \-
      - regs_reset_1.rst
+   * - release_run_4
+     - hiz_slice, hiz_top
+     - make signoff from an empty build folder at 6fff215 with the register port change and the slice views with the slice's own OCV; the ECO with new cells stopped by hand after the swaps (off since 581a6c7); slice SIGNOFF PASS; top SIGNOFF FAIL, 24 checks passed, routing and drc failed on one M3 corner spacing, slack, clocks and electrical open
+     - slice +4.0; top +5.1
+     - 0
+     - slice +10.3 FF; top -7.4 SS, -7.9 FF (8 endpoints, slice outputs into the result merge); flat timing -3.1 FF (run again by hand)
+     - 0 (global route)
+     - 0 router violations after 9 passes (47,614 after pass 0); 1 M3 corner spacing at sign-off; 3 slew pins (0.394 ns), port register skew 50.6 ps at FF, clock slew 63.1 ps at TT on 13 pins
+     - 1,099 hold buffers from the tree, 128 on the global routes; 414 threshold swaps and 11 of clock cells
+     - release_run_4.rst
