@@ -27,7 +27,8 @@ timing views hold the slice's own OCV in their input checks, while the
 top's constraints derate the slices' clock-to-output arcs by 0.87 early
 and 1.05 late. The commits after 6fff215 change the documents, the
 sign-off configuration's name for the acknowledge synchronizer, the
-ECO's default (TOP_ECO_FIX 0), this README, the records,
+ECO's default (TOP_ECO_FIX 0), the testbench's csr_ack check and the
+flat timing script (ff08779), this README, the records,
 `signoff/pending` and `runs/signoff.csv`.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
@@ -35,8 +36,8 @@ ECO's default (TOP_ECO_FIX 0), this README, the records,
 - The top (hiz_top), and with it the design as a whole, is **not signed
   off**: SIGNOFF FAIL with 24 checks passed. Setup is met (+5.1 ps at
   SS). Routing and DRC fail on one M3 corner spacing violation, which
-  had no pending row in the run. Slack (hold -7.9 ps at FF on 8 endpoints, slice
-  outputs into the result merge), clocks (register clock slew 63.1 ps at
+  had no pending row in the run. Slack (hold -7.9 ps at FF on 8
+  endpoints, slice outputs into the result merge), clocks (register clock slew 63.1 ps at
   TT on 13 pins, port register skew 50.6 ps at FF on 2 registers) and
   electrical (3 pins over the slew limit, 0.394 ns) miss and stand in
   `signoff/pending`. LVS, IR drop, power, gate-level simulation,
@@ -51,7 +52,7 @@ ECO's default (TOP_ECO_FIX 0), this README, the records,
   section 4).
 - No views were made from this build.
 
-**Release 1.0 is commit 90e3cba**, built and signed off by release_run_2
+**Release 1.0 is commit 90e3cba**, built and run through sign-off by release_run_2
 (runs/release_run_2): the slice passed, and the top failed on slack
 (setup -36.9 ps, hold -25.2 ps at FF), clocks and electrical. Its RTL
 and slice views predate both changes above, so its slice boundary was
