@@ -154,6 +154,12 @@ export TOP_ECO_CLOCK_SWAP_SLEW_PS ?= 68
 # that repair works (flow/top/grt_repair.tcl)
 export TOP_PORT_HOLD_MARGIN_PS ?= 15
 export TOP_GRT_SLEW_MARGIN     ?= 40
+# Longest wire in um that the same repair leaves unbuffered. The two nets
+# over the slew limit in release_run_4's sign-off were the longest of the
+# top, each from one buffer to a pair of slices (270.1 and 241.7 um routed;
+# 40 nets over 200 um): the second read 0.164 ns on the global routes and
+# 0.391 ns after the detailed route, which laid 65 um of it on M2 to M4.
+export TOP_GRT_MAX_WIRE_UM     ?= 200
 # Clock gates whose earliest port register of clk lies more than this
 # (ps) before the port registers' mean get delay buffers at their clock
 # input on the global routes (flow/top/clock_balance.tcl); 0 leaves them.

@@ -135,6 +135,13 @@ proc path_instances {paths outputs_only} {
   return [dict values $instances]
 }
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
+# The extraction read again, after swaps: a replaced cell can leave the
+# timing of its nets off until then (see the hold swaps below)
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/5_3_fillcell.spef
+  }
+}
 set swaps 0
 proc undo_swaps {changes} {
   foreach {sta_inst cell} $changes {
@@ -174,8 +181,10 @@ for {set round 1} {$round <= 6} {incr round} {
     replace_cell $sta_inst $target
   }
   set count [expr {[llength $changes] / 2}]
+  read_extraction
   if {[sta::worst_slack -corner slow -max] < $before || [hold_worse $hold_before]} {
     undo_swaps $changes
+    read_extraction
     report_state "setup swap round $round, $count swaps undone, since setup or hold got worse"
     break
   }
@@ -201,7 +210,13 @@ incr clock_swaps [expr {$judged + $judged_skew + $judged_slew}]
 
 # Hold at FF and SS: cells on paths that miss hold move one step slower,
 # where the setup slack at SS through their output stays above the margin
-# after the swap; a swap that breaks it is undone.
+# after the swap; a swap that breaks it is undone. The round is judged on
+# the extraction read again after its swaps: on release_run_4's routed top
+# the timing after a round of swaps read setup -1,804.27 ps at SS while its
+# worst paths reported +5.14 ps, the round was undone, and hold stayed at
+# -7.89 ps at FF; read again, the same top reads +5.14 ps. Two of that
+# round's swaps alone (place30459 and place30458 to _R) took the worst hold
+# at FF to -3.45 ps in a probe on its final database.
 set hold_margin 3.0
 for {set round 1} {$round <= 6} {incr round} {
   set changes {}
@@ -229,6 +244,25 @@ for {set round 1} {$round <= 6} {incr round} {
       lappend changes $sta_inst $old
     }
   }
+  read_extraction
+  # A swap whose output no longer meets the setup margin on the extraction
+  # is undone
+  set kept {}
+  set undone 0
+  foreach {sta_inst old} $changes {
+    set output [get_pins -of_objects $sta_inst -filter "direction == output"]
+    if {[get_property [lindex $output 0] slack_max] < $setup_margin} {
+      replace_cell $sta_inst $old
+      incr undone
+    } else {
+      lappend kept $sta_inst $old
+    }
+  }
+  if {$undone > 0} {
+    read_extraction
+    utl::report "eco_swap.tcl: hold swap round $round, $undone swaps undone on the extraction read again"
+  }
+  set changes $kept
   set count [expr {[llength $changes] / 2}]
   set hold_after [hold_slacks]
   if {[lindex $hold_after 0] < [lindex $hold_before 0] || [lindex $hold_after 1] < [lindex $hold_before 1]
@@ -241,6 +275,7 @@ for {set round 1} {$round <= 6} {incr round} {
                      [get_full_name [get_property $path_end startpoint]]]
     }
     undo_swaps $changes
+    read_extraction
     report_state "hold swap round $round, $count swaps undone, since hold or setup got worse"
     break
   }

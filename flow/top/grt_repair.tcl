@@ -130,8 +130,11 @@ proc repair_round {round} {
   # the distributor to the slice pins up to 1.46 times the slew that this
   # stage had left them at (u_slice3/upd3_data[71], 0.351 ns against the
   # limit of 0.32 ns, on 290 um of M6 and M7), so slew is repaired to
-  # TOP_GRT_SLEW_MARGIN percent under the limit (40: 0.192 ns).
-  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 -verbose
+  # TOP_GRT_SLEW_MARGIN percent under the limit (40: 0.192 ns), and wires
+  # over TOP_GRT_MAX_WIRE_UM get buffers, since the detailed route can lay
+  # a long one on the lower layers (flow/hiz_top.mk).
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 \
+    -max_wire_length $::env(TOP_GRT_MAX_WIRE_UM) -verbose
   report_state "round $round, slew repaired"
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, setup repaired"
@@ -151,7 +154,8 @@ proc repair_round {round} {
 
   # Hold buffers can load a net past its limit, and the buffers that mend
   # it cost setup
-  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 -verbose
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin 10 \
+    -max_wire_length $::env(TOP_GRT_MAX_WIRE_UM) -verbose
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
   report_state "round $round, slew and setup repaired again"
 

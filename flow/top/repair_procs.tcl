@@ -41,15 +41,28 @@ proc report_state {label} {
 # most TOP_CLOCK_COPY_REACH um (45) are left between it and that centre:
 # the register pins see a short wire, and the input net carries the rest
 # of the distance, where the copy's single input takes the slow edge. A
-# buffer whose loads are all far keeps them, since its copy would carry
-# the same wire; far pins on both sides of it get a copy per side. A pin
+# buffer whose loads are all far keeps those of one side and moves the
+# same way towards them; far pins on its other side get a copy. A pin
 # behind any other driver (a clock gate) keeps a buffer in series halfway
-# to it. New cells are named with the prefix and
-# legalized by the caller. The count of new cells is returned. With
-# buffers_only, pins behind other drivers are left: the ECO on the routed
-# top (flow/top/eco_fix.tcl) keeps its extraction, which the buffer in series
-# would replace by a placement estimate.
+# to it. New cells are named with the prefix, and new and moved cells are
+# legalized by the caller. The count of new and moved cells is returned.
+# With buffers_only, pins behind other drivers are left and no buffer
+# moves: the ECO on the routed top (flow/top/eco_fix.tcl) keeps its
+# extraction, which the buffer in series would replace by a placement
+# estimate, and routes again only the nets of its new cells.
 set ::far_clock_copies {}
+# The mean location of the cells of clock pins
+proc far_pins_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 proc split_far_clock_pins {threshold distance prefix {buffers_only 0}} {
   set fixes 0
   set block [ord::get_db_block]
@@ -94,9 +107,32 @@ proc split_far_clock_pins {threshold distance prefix {buffers_only 0}} {
     if {[string match BUF* [$master getName]] && $loads == [dict get $far_count $source_name]
         && ![dict exists $far_count keeps,$source_name]} {
       # A buffer whose loads are all far keeps those of one side, so that
-      # it is never left without a load
+      # it is never left without a load, and moves itself along the line
+      # to their centre as a copy would stand, so that its input net
+      # carries the distance. release_run_4's sign-off read 13 register
+      # clock pins at up to 63.1 ps at TT against 60 ps, all behind two
+      # such buffers of the update router's g_return[2] trees that had kept
+      # seven and six pins 65 to 70 um away.
       dict set far_count keeps,$source_name 1
-      utl::report "repair_procs.tcl: $source_name keeps its [llength $pins] far pins, since all its loads are far"
+      if {$buffers_only} {
+        # The ECO on the routed top routes again only its new cells' nets
+        utl::report "repair_procs.tcl: $source_name keeps its [llength $pins] far pins, since all its loads are far"
+        continue
+      }
+      lassign [far_pins_centre $pins] centre_x centre_y
+      set length [expr {hypot($centre_x - $source_x, $centre_y - $source_y)}]
+      set share 0.0
+      if {$length > 0} {
+        set share [expr {max(0.5, 1.0 - $::env(TOP_CLOCK_COPY_REACH) * $dbu / $length)}]
+      }
+      set new_x [expr {int($source_x + $share * ($centre_x - $source_x))}]
+      set new_y [expr {int($source_y + $share * ($centre_y - $source_y))}]
+      $source setLocation $new_x $new_y
+      $source setPlacementStatus PLACED
+      incr fixes
+      utl::report [format "repair_procs.tcl: %s keeps its %d far pins, since all its loads are far, and moves to (%.1f, %.1f) um, %.0f%% of the %.1f um to their centre" \
+        $source_name [llength $pins] [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] \
+        [expr {100.0 * $share}] [expr {$length / $dbu}]]
     } elseif {[string match BUF* [$master getName]]} {
       set name ${prefix}_[incr fixes]
       set copy [odb::dbInst_create $block $master $name]
@@ -109,15 +145,7 @@ proc split_far_clock_pins {threshold distance prefix {buffers_only 0}} {
         $iterm disconnect
         $iterm connect $copy_net
       }
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-        set sum_x [expr {$sum_x + $pin_x}]
-        set sum_y [expr {$sum_y + $pin_y}]
-      }
-      set centre_x [expr {$sum_x / [llength $pins]}]
-      set centre_y [expr {$sum_y / [llength $pins]}]
+      lassign [far_pins_centre $pins] centre_x centre_y
       set length [expr {hypot($centre_x - $source_x, $centre_y - $source_y)}]
       set share 0.0
       if {$length > 0} {
