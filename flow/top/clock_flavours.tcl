@@ -175,21 +175,14 @@ proc judged_no_worse {before after margin} {
 }
 
 # Mean arrival of the port registers, their largest distance from it, and
-# the pin and signed distance of the register furthest from it
+# the pin and signed distance of the register furthest from it, read on
+# the latest arrival (SS with the late derate) and on the earliest (FF with
+# the early derate), whichever spreads wider. Sign-off judges the spread at
+# each corner: release_run_5's top met it at SS and missed it at TT and FF
+# (54.3 ps at FF, u_dist.g_port[0].u_skid.valid_pin_q late), which the
+# latest arrival alone did not show.
 proc judged_port_spread {ports} {
-  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set spread -1.0
-  set worst ""
-  set error 0.0
-  foreach pin $ports arrival $arrivals {
-    if {abs($arrival - $mean) > $spread} {
-      set spread [expr {abs($arrival - $mean)}]
-      set worst $pin
-      set error [expr {$arrival - $mean}]
-    }
-  }
-  return [list $mean $spread $worst $error]
+  return [judged_far_registers $ports {} -1.0 1]
 }
 
 # Clock cells on the clock paths of the slices, which never change
@@ -277,25 +270,33 @@ proc judged_port_skew_swaps {clock target margin max_swaps} {
 
 # Mean of the port registers, and of those not given up the largest
 # distance from it and the register furthest from it with its signed
-# distance, or an empty pin when none lies beyond the target
-proc judged_far_registers {ports given_up target} {
-  set arrivals [lmap pin $ports {clock_balance_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set spread 0.0
-  set worst ""
-  set error 0.0
-  foreach pin $ports arrival $arrivals {
-    set distance [expr {abs($arrival - $mean)}]
-    if {$distance > $spread && ![dict exists $given_up [get_full_name $pin]]} {
-      set spread $distance
-      set worst $pin
-      set error [expr {$arrival - $mean}]
+# distance, or an empty pin when none lies beyond the target (with
+# keep_worst, the furthest register in any case), on the latest or the
+# earliest arrival, whichever spreads wider
+proc judged_far_registers {ports given_up target {keep_worst 0}} {
+  set result {0.0 -1.0 "" 0.0}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrivals [lmap pin $ports {get_property $pin $property}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set spread 0.0
+    set worst ""
+    set error 0.0
+    foreach pin $ports arrival $arrivals {
+      set distance [expr {abs($arrival - $mean)}]
+      if {$distance > $spread && ![dict exists $given_up [get_full_name $pin]]} {
+        set spread $distance
+        set worst $pin
+        set error [expr {$arrival - $mean}]
+      }
+    }
+    if {$spread > [lindex $result 1]} {
+      set result [list $mean $spread $worst $error]
     }
   }
-  if {$spread <= $target} {
-    set worst ""
+  if {!$keep_worst && [lindex $result 1] <= $target} {
+    lset result 2 ""
   }
-  return [list $mean $spread $worst $error]
+  return $result
 }
 
 # Clock gate enables: a gate whose enable misses setup at the slow corner
@@ -393,6 +394,99 @@ proc judged_clock_slew_swaps {threshold margin} {
       incr swaps
     } else {
       replace_cell $sta_inst $old_cell
+    }
+  }
+  return $swaps
+}
+
+# Hold where no data cell can be slower: the cells on the capture clock
+# path of each register that misses hold at FF or SS, its own buffer and
+# the levels above it up to the given count, are tried one flavour faster,
+# so that its clock comes earlier. On release_run_5's swapped top the worst hold at FF (-6.69 ps, u_slice1's
+# req_credit[1] into u_dist.g_port[1].g_credit[1].returned_q) ran through
+# five hold buffers and a gate already in the slowest flavour, and its
+# capture clock through a leaf buffer in the slowest flavour. A swap stays
+# when the register's worst hold slack rises by at least 0.5 ps, no slack
+# gets worse (judged_no_worse, with the margin) and the port registers'
+# largest distance from their mean stays within the target or grows by at
+# most 0.5 ps (the leaf buffer of that register one flavour faster took
+# its hold to +5.26 ps and the spread from 47.19 to 47.26 ps in a probe);
+# the first that stays ends the walk of that register. A swap judged
+# good is judged again on the extraction read again (read_extraction in
+# flow/top/eco_swap.tcl), since a replaced cell can leave the timing of its
+# nets off until then, and the extraction is read again after each undone
+# swap. Up to max_swaps swaps; returns their count.
+#
+# 1 when a tried swap does what it is for and breaks nothing
+proc judged_hold_swap_good {pin slack ports spread before target margin} {
+  set now [get_property $pin slack_min]
+  lassign [judged_port_spread $ports] mean_now spread_now
+  return [expr {$now >= $slack + 0.5 && $spread_now <= max($target, $spread + 0.5)
+                && [judged_no_worse $before [judged_slacks] $margin]}]
+}
+proc judged_hold_clock_swaps {clock target margin max_swaps levels} {
+  set ports [port_register_pins $clock]
+  set keep [judged_slice_clock_cells]
+  set tried [dict create]
+  set swaps 0
+  set endpoints {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 50 \
+                        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+      set pin [get_property $path_end endpoint]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      set clk_iterm [$inst findITerm CLK]
+      if {$clk_iterm eq "NULL" || [$clk_iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend endpoints [list [get_full_name $pin] $clk_iterm]
+    }
+  }
+  foreach endpoint [lsort -unique -index 0 $endpoints] {
+    if {$swaps >= $max_swaps} {
+      break
+    }
+    lassign $endpoint name clk_iterm
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {$slack >= 0.0} {
+      continue
+    }
+    foreach cell [lrange [clock_flavour_path $clk_iterm] 0 [expr {$levels - 1}]] {
+      set key [$cell getName]
+      if {[dict exists $keep $key] || [dict exists $tried $key]} {
+        continue
+      }
+      set target_cell [clock_flavour_step $cell 1]
+      set old_cell [slow_lib_cell [[$cell getMaster] getName]]
+      if {$target_cell eq "" || $old_cell eq ""} {
+        continue
+      }
+      dict set tried $key 1
+      lassign [judged_port_spread $ports] mean spread
+      set before [judged_slacks]
+      set sta_inst [get_cells $key]
+      replace_cell $sta_inst $target_cell
+      set good [judged_hold_swap_good $pin $slack $ports $spread $before $target $margin]
+      if {$good} {
+        # Judged once more on the extraction read again
+        read_extraction
+        set good [judged_hold_swap_good $pin $slack $ports $spread $before $target $margin]
+      }
+      if {$good} {
+        set after [judged_slacks]
+        utl::report [format "clock_flavours.tcl: judged, %s to %s for hold at %s, %.2f to %.2f ps, setup %.2f, hold %.2f ps at fast, %.2f ps at slow" \
+                       $key [get_name $target_cell] $name $slack [get_property $pin slack_min] \
+                       [lindex $after 0] [lindex $after 2] [lindex $after 4]]
+        incr swaps
+        break
+      }
+      replace_cell $sta_inst $old_cell
+      read_extraction
     }
   }
   return $swaps

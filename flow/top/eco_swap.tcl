@@ -286,6 +286,13 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# Hold that the data cells cannot mend: the capture clock cells of the
+# registers still missing hold, one flavour faster where it is judged to
+# help (flow/top/clock_flavours.tcl)
+set judged_hold [judged_hold_clock_swaps clk $::env(TOP_ECO_SKEW_JUDGED_PS) 3.0 20 3]
+report_state "$judged_hold judged swaps of capture clock cells for hold"
+incr clock_swaps $judged_hold
+
 # Slew: the driver of each pin over the limit moves one step faster
 foreach net [slew_violator_nets] {
   set driver [[$block findNet $net] getFirstOutput]
