@@ -325,3 +325,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 9 passes (47,614 after pass 0); 1 M3 corner spacing at sign-off; 3 slew pins (0.394 ns), port register skew 50.6 ps at FF, clock slew 63.1 ps at TT on 13 pins
      - 1,099 hold buffers from the tree, 128 on the global routes; 414 threshold swaps and 11 of clock cells
      - release_run_4.rst
+   * - release_run_5
+     - hiz_top
+     - the top again from the repair on the global routes at 6be7718 (far clock buffers move, wires over 200 um buffered, hold swaps judged on the extraction read again) on release_run_4's tree-built top; then the ECO's swaps and the finish again at 54c4ead (port skew judged at FF too, capture clock swaps for hold); top SIGNOFF OPEN, 28 checks passed, slack open (hold at FF); the first sign-off at 6be7718 failed on stale pending rows and missed hold at FF (-6.7 ps) and port register skew at TT and FF (54.3 ps); own scripts 12 of 12 both times
+     - top +4.8
+     - 0
+     - top +3.1 SS, +7.9 TT, -3.4 FF (2 endpoints, u_slice1's outputs); flat timing +3.4 SS, +1.9 FF
+     - 0 (global route)
+     - 0 router violations after 9 passes (47,930 after pass 0); 0 slew pins, register clock slew 39.6 ps at TT; port register skew 46.5 ps at FF; routing and DRC clean
+     - 51 long wires buffered and 3 clock buffers moved on the global routes; 476 threshold swaps and 12 of clock cells
+     - release_run_5.rst

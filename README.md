@@ -12,44 +12,40 @@ register block and a 576-bit feedthrough, around eight hardened slices of
 banks, because the new SRAM release withdraws the 256x128 macro. The target is
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top, run release_run_4](runs/pictures/release_run_4.png)
+![Routed top, run release_run_5](runs/pictures/release_run_5.png)
 
 ## Status
 
 Every figure below, the picture above and the open items come from
-release_run_4 (runs/release_run_4) unless a row names another run. It is a
-`make signoff` from an empty build folder at commit 6fff215, whose top was
-finished after the swaps without the ECO with new cells, as the flow of
-commit 581a6c7 builds it (the record says how). It is the first layout
-with two changes made after release 1.0: the register block's acknowledge
-synchronizer is cleared by rst_n (runs/regs_reset_1), and the slice's
-timing views hold the slice's own OCV in their input checks, while the
-top's constraints derate the slices' clock-to-output arcs by 0.87 early
-and 1.05 late. The commits after 6fff215 change the documents, the
-sign-off configuration's name for the acknowledge synchronizer, the
-ECO's default (TOP_ECO_FIX 0), the testbench's csr_ack check and the
-flat timing script (ff08779), this README, the records,
-`signoff/pending` and `runs/signoff.csv`.
+release_run_5 (runs/release_run_5) unless a row names another run, and
+the slice's from release_run_4 (runs/release_run_4). release_run_5 built
+the top again from the repair on the global routes with the flow of
+commit 6be7718, on release_run_4's top up to the flow's own global route
+(commit 6fff215; those stages read no file changed since), then ran the
+ECO's swaps and the finish once more with the flow of commit 54c4ead;
+its figures are of that build. Both runs hold the two changes made after
+release 1.0: the register block's acknowledge synchronizer is cleared by
+rst_n (runs/regs_reset_1), and the slice's timing views hold the slice's
+own OCV in their input checks, while the top's constraints derate the
+slices' clock-to-output arcs by 0.87 early and 1.05 late. The commits
+after 54c4ead change this README, the records, `signoff/pending` and
+`runs/signoff.csv`.
 
 - The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
-  (28 checks passed; setup +4.0 ps at SS, hold +10.3 ps at FF).
+  in release_run_4 (28 checks passed; setup +4.0 ps at SS, hold +10.3 ps
+  at FF). The slice has not changed since.
 - The top (hiz_top), and with it the design as a whole, is **not signed
-  off**: SIGNOFF FAIL with 24 checks passed. Setup is met (+5.1 ps at
-  SS). Routing and DRC fail on one M3 corner spacing violation, which
-  had no pending row in the run. Slack (hold -7.9 ps at FF on 8
-  endpoints, slice outputs into the result merge), clocks (register clock slew 63.1 ps at
-  TT on 13 pins, port register skew 50.6 ps at FF on 2 registers) and
-  electrical (3 pins over the slew limit, 0.394 ns) miss and stand in
-  `signoff/pending`. LVS, IR drop, power, gate-level simulation,
-  equivalence, crossings, coverage and mutants pass.
-- Of the project's own scripts in that run, 10 of 12 passed. The two
-  that failed had faults of their own, since fixed: the testbench's new
-  csr_ack check was armed during the power-on reset, and flat timing
-  could not read the slice view's new derates in sign-off's SDC. Run
-  again by hand on the same build, the bench on both netlists passes 96
-  of 96 runs each, and flat timing passes at SS (setup +4.0 ps, hold
-  +5.2 ps) and fails hold at FF by 3.1 ps (runs/release_run_4,
-  section 4).
+  off**: SIGNOFF OPEN with 28 checks passed and slack open on its
+  pending row. Hold at FF misses by 3.4 ps on two endpoints
+  (-3.43 and -0.07 ps, paths from u_slice1's outputs), and stands in
+  `signoff/pending`. Setup (+5.0 ps at SS), hold at SS and TT, port
+  register skew, register clock slew, max slew, routing, DRC, LVS, IR
+  drop, power, gate-level simulation, equivalence, crossings, coverage
+  and mutants pass.
+- The project's own scripts passed all 12 parts on that build, flat
+  timing among them (setup +4.0 ps at SS, hold +3.4 ps at SS and +1.9 ps
+  at FF, in both modes), and the bench passed 96 of 96 runs on each
+  level's netlist.
 - No views were made from this build.
 
 **Release 1.0 is commit 90e3cba**, built and run through sign-off by release_run_2
@@ -82,69 +78,61 @@ slew met, built stage by stage).
 ## Targets
 
 The following table compares the targets with the figures of
-release_run_4 (build of commit 6fff215); rows that name another run come
+release_run_5 (build of commit 54c4ead); rows that name another run come
 from it. Paths through the SRAM model rest on its typical-only view and are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | release_run_4, bench (RTL) |
-| Request to result without contention | at most 8 cycles | 8 | release_run_4, bench (RTL) |
+| Throughput, uniform hash | 2.0 tiles per cycle | 2.000 | release_run_5, bench (RTL) |
+| Request to result without contention | at most 8 cycles | 8 | release_run_5, bench (RTL) |
 | Setup at SS, 5% OCV, slice | 0 ps | +4.0 ps | release_run_4 |
 | Hold at SS and FF, slice | 0 ps | +25.2 ps at SS, +10.3 ps at FF | release_run_4 |
-| Setup at SS, 5% OCV, top | 0 ps | +5.1 ps | release_run_4 |
-| Hold at SS and FF, top | 0 ps | **-7.4 ps** at SS, **-7.9 ps** at FF (8 endpoints at FF, u_slice1/res1_data[40] into the result merge's FIFO the worst) | release_run_4 |
-| Port register skew, top | at most 50 ps | **50.6 ps** at FF (2 of 2,350 registers over, u_dist.g_port[0].u_skid.valid_pin_q late) | release_run_4 |
-| Register clock slew at TT, top | at most 60 ps | **63.1 ps** (13 pins over, u_upd_router.g_return[2].data_pin_q[1] the worst) | release_run_4 |
-| Max slew at SS, top | 0.32 ns | **0.394 ns** on u_slice3/upd1_data[23] (3 pins over) | release_run_4 |
-| Routing and DRC, top | no violation | **1** M3 corner spacing violation (M3.S.6) at (337.17, 129.50) um | release_run_4 |
-| Flat timing across the levels | 0 ps | setup +4.0 ps at SS; hold +5.2 ps at SS, **-3.1 ps** at FF (u_upd_router.g_return[0].data_pin_q[11] into g_return[1].data_pin_q[1]), in both modes | release_run_4 build, scripts/flat_timing.sh run again by hand |
+| Setup at SS, 5% OCV, top | 0 ps | +4.8 ps | release_run_5 |
+| Hold at SS and FF, top | 0 ps | +3.1 ps at SS, +7.9 ps at TT, **-3.4 ps** at FF (2 endpoints, u_slice1/req_credit[1] into u_dist.g_port[1].g_credit[1].returned_q the worst) | release_run_5 |
+| Port register skew, top | at most 50 ps | 42.5 ps at SS, 43.9 ps at TT, 46.5 ps at FF | release_run_5 |
+| Register clock slew at TT, top | at most 60 ps | 39.6 ps | release_run_5 |
+| Max slew at SS, top | 0.32 ns | 0.310 ns (place24117/A) | release_run_5 |
+| Routing and DRC, top | no violation | none (DRC on the sampled 406 of 2,030 windows) | release_run_5 |
+| Flat timing across the levels | 0 ps | setup +4.0 ps at SS; hold +3.4 ps at SS, +1.9 ps at FF, in both modes | release_run_5, scripts/flat_timing.sh |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
-| Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | release_run_4, own channel check |
-| SLVT share of instances | at most 35% | slice 16.96%, top 7.68%, whole design 15.84% (52,828 of 333,442) | release_run_4, scripts/slvt_share.tcl |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | release_run_4, scripts/ir_sum.py |
-| Power on the workload, TT | (none) | 420.5 mW for the block, 48.19 mW a slice | release_run_4 |
-| Withdrawn macro in netlists, macro lists, GDS | none | none in any of 201 files | release_run_4, own check |
+| Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | release_run_5, own channel check |
+| SLVT share of instances | at most 35% | slice 16.96%, top 7.76%, whole design 15.85% (52,859 of 333,442) | release_run_5, scripts/slvt_share.tcl |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | release_run_5, scripts/ir_sum.py |
+| Power on the workload, TT | (none) | 420.5 mW for the block, 48.19 mW a slice | release_run_5 |
+| Withdrawn macro in netlists, macro lists, GDS | none | none in any of 201 files | release_run_5, own check |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | release_run_4 |
-| Top cells of its own | about 17,000 | 20,614 synthesized, 40,058 placed | release_run_4 |
-| Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1), 199,802.5 um2 | release_run_4 |
+| Top cells of its own | about 17,000 | 20,614 synthesized, 40,058 placed | release_run_5 |
+| Die | about 2.5 to 1, at most 199,804 um2 | 697.464 x 286.470 um (2.43 to 1), 199,802.5 um2 | release_run_5 |
 
 ## Open items
 
-- The top is not signed off (release_run_4, section 4). Each miss, its
-  figure and its cause as read from the sign-off paths:
-  - Hold -7.4 ps at SS, -6.4 ps at TT and -7.9 ps at FF on 2, 2 and 8
-    endpoints, paths from slice outputs into the result merge's FIFO
-    registers, the worst u_slice1/res1_data[40]. The slices'
-    clock-to-output arcs now take the early derate of 0.87 at sign-off as
-    well as in the flow. The swaps' hold round was undone, since it read
-    setup near -1.8 ns (cause not found), and the ECO with new cells,
-    whose stopped first pass had found 50 hold buffers to place, is off.
-  - Port register skew 50.6 ps at FF against 50 ps on 2 of 2,350 port
-    registers, u_dist.g_port[0].u_skid.valid_pin_q the latest (488.2 ps
-    against a mean of 437.6 ps).
-  - Register clock slew 63.1 ps at TT against 60 ps on 13 pins, the worst
-    u_upd_router.g_return[2].data_pin_q[1]/CLK; the cause was not
-    analysed.
-  - Max slew on 3 pins at every corner, the worst u_slice3/upd1_data[23]
-    at 0.394 ns against 0.32 ns, long nets from the update router to the
-    slices, two of which the swaps left over the limit.
-  - One M3 corner spacing violation between nets _01113_ and net32645 at
-    (337.17, 129.50) um, which both the routing check and DRC (M3.S.6)
-    report, after a detailed route that ended with 0 violations. Its
-    cause was not analysed. It had no pending row in the run, so the
-    verdict reads FAIL; its rows stand in `signoff/pending` now.
-  - Flat timing (scripts/flat_timing.sh, run again by hand on the build)
-    fails hold at FF by 3.1 ps in both modes, from
-    u_upd_router.g_return[0].data_pin_q[11] into
-    g_return[1].data_pin_q[1]; SS passes.
+- The top is not signed off (release_run_5, section 4). Its one miss is
+  hold at FF on two paths from u_slice1's outputs: -3.43 ps into
+  u_dist.g_port[1].g_credit[1].returned_q and -0.07 ps into
+  u_res_merge.g_port[0].g_slice[1].u_fifo.g_entry[3].data_q[6]. The first
+  runs through five hold buffers and an AND gate already in the slowest
+  flavour; the leaf buffer of its capture clock one flavour faster took
+  it to +8.46 ps in a probe, but also moves a port register on the same
+  leaf, so that the port registers' spread grew from 40.0 to 50.1 ps on
+  the flow's reading, and the ECO keeps no such swap. The ECO with new
+  cells, which could place a hold buffer there, is off (below). Flat
+  timing, which times the slices with their own OCV instead of the one
+  early factor below, met hold at FF (+2.3 ps) on the same routed top
+  before the ECO's last swaps.
+- release_run_4's detailed route left one M3 corner spacing violation
+  (M3.S.6) that the router had not reported; its cause was not analysed,
+  and release_run_5's route has none at sign-off.
 - The slices' clock-to-output arcs take one early factor at every output
   and corner, set by the worst output at SS (0.879 of the arc on the
   routed slice). At TT and FF the slice's own earliest arrival is 0.893
   and 0.894 of the arc, so hold on the slices' outputs reads up to about
-  2.4% of the arc (about 5 ps on the worst path's arc of about 198 ps at
-  FF) worse than the slice's own analysis gives. The flow writes one set of
-  constraints for all corners.
+  2.4% of the arc (about 4 ps on the arc of 170 ps of the worst path at
+  FF in release_run_5) worse than the slice's own analysis gives, more
+  than the top's last hold miss. The flow writes one set of constraints
+  for all corners; a factor for each corner's view (0.87 at SS, 0.89 at
+  TT and FF would still cover the slice's own arrivals) was not written
+  or run.
 - The top's timing differs from run to run. release_run_2's slice had the
   same placed database as release_run_1's and a different routed one (the
   slice's detailed route does not repeat exactly), so its timing views
@@ -172,8 +160,10 @@ estimates.
   and such long nets can come back slower than they were. The flow's
   set of port registers differs from sign-off's (2,775 against 2,349,
   mean about 10 ps later), which the judged swaps' target of 30 ps allows
-  for; the difference itself was not found. A hold swap round reads
-  setup near -1.94 ns and is undone, cause not found.
+  for; the difference itself was not found. The ECO's hold swap rounds
+  read setup near -1.8 ns after their swaps, and were undone, until
+  commit 6be7718 judged them on the extraction read again (the same top
+  then reads +5.1 ps); the cause inside the timer was not found.
 - `make signoff` with the ECO's passes takes longer than a working
   session: release_run_3 ended the swaps after 4 h 3 min (slice 42 min,
   the top 3 h 21 min), and its first pass of the ECO with new cells had
@@ -246,11 +236,13 @@ estimates.
 ## Sign-off and own checks
 
 In release_run_4 (build of commit 6fff215), `make signoff` ran `signoff
-run signoff/hiz_slice.toml --record` (SIGNOFF PASS, 28 checks passed) and
-`signoff run signoff/hiz_top.toml --record` (SIGNOFF FAIL, 24 passed,
-among them gatesim, levels, goals, crossings, structure, lvs, ir, power,
-equiv, rtl, coverage and mutants; failed: routing and drc; open: slack,
-clocks and electrical). Their rows in `runs/signoff.csv` are that run's.
+run signoff/hiz_slice.toml --record` (SIGNOFF PASS, 28 checks passed);
+its rows in `runs/signoff.csv` are that run's. In release_run_5 (build of
+commit 54c4ead), `make signoff-top` ran `signoff run
+signoff/hiz_top.toml --record` (SIGNOFF OPEN, 28 passed, among them
+gatesim, levels, goals, crossings, structure, clocks, electrical,
+routing, drc, lvs, ir, power, equiv, rtl, coverage and mutants; open:
+slack); the top's rows in `runs/signoff.csv` are that run's.
 
 The project's own scripts cover what the command does not measure, and
 each is seen to fail on its bad input in `scripts/test_checks.sh`:
@@ -272,17 +264,14 @@ each is seen to fail on its bad input in `scripts/test_checks.sh`:
 | `flow/top/slice_abstract.tcl` (views stage) | the top's derates of the slices' clock-to-output arcs cover the slice's own earliest and latest arrival with OCV at every output and corner |
 
 `scripts/run_own_checks.sh` runs them all on the final builds; in
-release_run_4 10 of its 12 parts passed: the sign-off outputs hold the
+release_run_5 all 12 of its parts passed: the sign-off outputs hold the
 final netlists, scan shift passes through every chain of both levels,
-four-state simulation passes, the slice's netlist passes 96 of 96 bench
-runs, the IR-drop sum is 1.63% on VDD and 1.78% on VSS, the SLVT share is
-15.84% over the whole design, the floorplan and channel checks pass, and
-no file (201 of them) names the withdrawn macro. The other two failed,
-and both causes were in the project's own files (runs/release_run_4,
-section 4).
-Run again by hand on the same build after the fixes of commit ff08779,
-scripts/gate_seeds.sh passed 96 of 96 runs on each level, and
-flat timing passed at SS and failed hold at FF by 3.1 ps.
+four-state simulation passes, each level's netlist passes 96 of 96 bench
+runs, flat timing passes in every mode and corner, the IR-drop sum is
+1.63% on VDD and 1.78% on VSS, the SLVT share is 15.85% over the whole
+design, the floorplan and channel checks pass, and no file (201 of them)
+names the withdrawn macro. The views stage's cover check ran in
+release_run_4, whose slice views release_run_5 uses.
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
@@ -317,7 +306,7 @@ input.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final` | the slice from synthesis to GDS, ECO included |
 | `make top-slice-views` | the slice's LEF and one Liberty view per corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew and swaps judged on the extraction for clock gate enables, port register skew and clock pin slew, then `top-eco-fix`; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's stages (`top-grt` ends with `top-grt-repair`, the repair on the global routes; `top-eco` is the threshold-swap ECO, with clock cell swaps for port register skew and swaps judged on the extraction for clock gate enables, port register skew (read at SS and FF), clock pin slew and the capture clocks of hold misses, then `top-eco-fix`; with TOP_ECO_HOLD=1 it goes on with `top-eco-hold`, which inserts hold and slew buffers, routes their nets again with `top-eco-route`, extracts and swaps once more) |
 | `make top-eco-fix` | the ECO with new cells on the swapped top (flow/top/eco_fix.tcl; run by `top-eco` when TOP_ECO_FIX=1, which is off by default): slow clock pins, clock gate enables, slew and hold buffers beside their registers, routed again only where pins changed, then extracted and swapped once more, in up to TOP_ECO_FIX_PASSES (2) passes (runs/top_eco_10) |
 | `make top-eco-place` | the placing ECO of top_eco_8, with its routing |
 | `make top-picture` | a picture of the latest routed top |
