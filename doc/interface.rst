@@ -491,7 +491,8 @@ Address  Name              Access  Reset         Fields
                                                  reset does not clear it
 0x0008   COMMAND           WO      0x0000_0000   [0] INIT, a write of 1 starts an initialization
 0x000C   STATUS            RO      0x0000_0001   [0] INIT_BUSY, 1 from the INIT write or the
-                                                 reset until the ports reopen after the walk,
+                                                 reset until two clk edges before the ports
+                                                 reopen after the walk,
                                                  [1] RETURN_ENABLE, a copy of CONTROL[0]
 0x0010   CLEAR_DEPTH       RW      0x0000_0000   [19:0] DEPTH, bucket used for min20 and max20,
                                                  [31] VALID
@@ -504,8 +505,8 @@ Address  Name              Access  Reset         Fields
 0x0034   CNT_RET_DISABLED  RW0     0x0000_0000   [31:0] returns dropped while closed
 =======  ================  ======  ============  ==================================================
 
-The counters wrap. STATUS reads 0x0000_0000 once the ports reopen after the
-walk that follows the reset.
+The counters wrap. STATUS reads 0x0000_0000 from two clk edges before the ports
+reopen after the walk that follows the reset.
 
 9.3 Initialization
 ------------------
@@ -731,11 +732,11 @@ RETURN_ENABLE written while INIT_BUSY   During a requested initialization, a wri
                                         walk and are taken from then on.
 COMMAND.INIT written while INIT_BUSY    The write joins the initialization in progress if its     hiz_regs init_pending_q
                                         walk has not started, or else starts one more after it.
-                                        INIT_BUSY stays 1 until the ports reopen after the last
-                                        walk.
+                                        INIT_BUSY stays 1 until two clk edges before the ports
+                                        reopen after the last walk.
 A STATUS read and an INIT write         A read started after the acknowledge of the write         hiz_regs init_busy
-                                        returns INIT_BUSY at 1 until the ports reopen after the
-                                        last walk.
+                                        returns INIT_BUSY at 1 until two clk edges before the
+                                        ports reopen after the last walk.
 A core reset and an initialization      The reset ends the walk in progress and drops an          hiz_regs init_state_q,
                                         initialization that was requested and not yet started.    hiz_summary_store
                                         The walk after the reset writes the widest summary.       walk_widest

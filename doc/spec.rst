@@ -158,10 +158,11 @@ ft_in, ft_out          runs, fixed latency of 3       runs                      
 
 The initialization after a core reset runs from the end of the reset until the
 rasterizer ports reopen after the walk of section 5 and the 16-cycle stability
-wait of section 5.1, and STATUS.INIT_BUSY is 1 for that time. Counting the
-first clk edge that samples rst_n high as edge 1, the walk ends at edge 263 and
-the ports reopen at edge 282. A read with its access edge (Interface Specification,
-section 10) at edge 278 returns INIT_BUSY at 1, and one at edge 288 returns 0.
+wait of section 5.1, and STATUS.INIT_BUSY is 1 until two clk edges before the
+ports reopen. Counting the first clk edge that samples rst_n high as edge 1,
+the walk ends at edge 263 and the ports reopen at edge 282. A read with its
+access edge (Interface Specification, section 10) at edge 280 returns INIT_BUSY
+at 1, and one at edge 281 returns 0.
 A return is taken only if it is sampled from edge 282 on with RETURN_ENABLE at
 1, and the others that arrive after the core leaves reset are counted in
 CNT_RET_DISABLED. A return in the first 8 clk cycles after rst_n rises may be
