@@ -720,11 +720,14 @@ typical-only view and is an estimate.
 The setup and hold checks of the slice's inputs include the slice's own OCV,
 5% on cells and nets and 10% on the SRAM, because they are taken from models
 written on delays that carry these derates. The clock-to-output arcs hold the
-slice's latest arrival without OCV, and the integrator derates them by 0.87
-early and 1.05 late, as the top's constraints do. The early factor is below
-0.95 because the slice's earliest arrival with OCV at an output is as low as
-0.879 of the arc at SS. The flow checks both factors against the slice's own
-arrivals with OCV at every output when it writes the views.
+slice's latest arrival without OCV, and the integrator derates them by 1.05
+late and, early, by 0.87 at SS and 0.89 at TT and FF, as the top's
+constraints do for each corner's view. The early factors are below 0.95
+because the slice's earliest arrival with OCV at an output is as low as 0.879
+of the arc at SS, 0.893 at TT and 0.894 at FF. The flow checks each corner's
+factors against the slice's own arrivals with OCV at every output when it
+writes that corner's view. A timing session that reads several corners takes
+the factors of the corner read first for every corner.
 
 make views reads each view once by its consumer, as the following table
 shows, and fails when any read fails.

@@ -48,18 +48,30 @@ set_timing_derate -late  1.05 -net_delay
 
 # The slices' timing views hold their input checks with the slice's own
 # OCV, 10% on the SRAM and 5% on the rest, and their clock-to-output arcs
-# with the slice's latest arrival and no OCV. Those arcs are derated here.
-# The early factor also covers the slice's earliest arrival, which is up to
-# 12% under the arc at SS (res0_data[11] of the routed slice, 324.2 ps with
-# OCV against 369.0 ps, and 0.873 of the arc on the placed slice), so it is
-# 0.87. The stage that writes the views stops if the two factors do not
-# cover the slice's own arrivals with OCV at every output and corner.
-set slice_arc_early 0.87
-set slice_arc_late  1.05
-set slice_cells [get_lib_cells -quiet */hiz_slice]
-if {[llength $slice_cells]} {
-  set_timing_derate -early $slice_arc_early -cell_delay $slice_cells
-  set_timing_derate -late  $slice_arc_late  -cell_delay $slice_cells
+# with the slice's latest arrival and no OCV. Those arcs are derated here,
+# by the factors of the corner whose view is read (its library is
+# hiz_slice_slow, hiz_slice_typical or hiz_slice_fast). The early factor
+# also covers the slice's earliest arrival with OCV. Its lowest ratio to
+# the arc over the outputs of the routed slice is 0.8785 at SS
+# (res0_data[11], 324.2 ps with OCV against 369.0 ps; 0.873 on the placed
+# slice), 0.8929 at TT and 0.8940 at FF, so the factor is 0.87 at SS and
+# 0.89 at TT and FF. The stage that writes the views stops if a corner's
+# factors do not cover the slice's own arrivals with OCV at every output.
+# A session that reads several corners derates an instance by the factors
+# set on the cell it is linked to, the first corner's; the flow reads the
+# slow corner first, so its stages time hold at FF with 0.87.
+set slice_arc_early_slow    0.87
+set slice_arc_early_typical 0.89
+set slice_arc_early_fast    0.89
+set slice_arc_late_slow     1.05
+set slice_arc_late_typical  1.05
+set slice_arc_late_fast     1.05
+foreach slice_corner {slow typical fast} {
+  set slice_cells [get_lib_cells -quiet hiz_slice_$slice_corner/hiz_slice]
+  if {[llength $slice_cells]} {
+    set_timing_derate -early [set slice_arc_early_$slice_corner] -cell_delay $slice_cells
+    set_timing_derate -late  [set slice_arc_late_$slice_corner]  -cell_delay $slice_cells
+  }
 }
 
 # The SRAMs sit inside the slices, whose views hold their derate. They are

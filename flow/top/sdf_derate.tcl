@@ -123,15 +123,16 @@ proc sdf_check_annotation {caller} {
   return $total
 }
 
-# The factors by which the top's constraints derate the slices' arcs
-proc slice_arc_derates {sdc_file} {
+# The factors by which the top's constraints derate the slices' arcs at one
+# corner (slow, typical or fast)
+proc slice_arc_derates {sdc_file corner} {
   set handle [open $sdc_file]
   set text   [read $handle]
   close $handle
   set factors {}
   foreach side {early late} {
-    if {![regexp -line "^set slice_arc_$side\\s+(\[0-9.\]+)\\s*$" $text -> factor]} {
-      error "$sdc_file sets no slice_arc_$side"
+    if {![regexp -line "^set slice_arc_${side}_$corner\\s+(\[0-9.\]+)\\s*$" $text -> factor]} {
+      error "$sdc_file sets no slice_arc_${side}_$corner"
     }
     lappend factors $factor
   }

@@ -127,8 +127,8 @@ exec python3 [file join [file dirname [info script]] slice_view_tables.py] \
 # Clock-to-output arcs against the slice's own OCV
 # ----------------------------------------------------------------------------
 # The view's arcs hold the latest arrival without OCV. The top derates them
-# by slice_arc_early and slice_arc_late, which its constraints set, and the
-# two must cover the slice's earliest and latest arrival with OCV at every
+# by slice_arc_early_<corner> and slice_arc_late_<corner>, which its
+# constraints set for each corner, and the two must cover the slice's earliest and latest arrival with OCV at every
 # output. Arrivals are read against an output delay of 0 with no
 # uncertainty, with OCV from the derated SDF and without it from the plain
 # one.
@@ -136,7 +136,7 @@ proc coverage_fail {message} {
   puts "FAIL slice_abstract: $message"
   exit 1
 }
-if {[catch {slice_arc_derates $::env(TOP_SDC)} factors]} {
+if {[catch {slice_arc_derates $::env(TOP_SDC) $corner} factors]} {
   coverage_fail $factors
 }
 lassign $factors arc_early arc_late

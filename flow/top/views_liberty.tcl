@@ -233,7 +233,7 @@ proc output_group {name side} {
 # The slices' arcs take the factors of the top's constraints
 source [file join [file dirname [info script]] sdf_derate.tcl]
 set derated $work/hiz_top_${corner}_derated.sdf
-sdf_derate $sdf $derated 0.95 1.05 [dict create hiz_slice [slice_arc_derates $top_sdc]]
+sdf_derate $sdf $derated 0.95 1.05 [dict create hiz_slice [slice_arc_derates $top_sdc $corner]]
 
 # Conditions that read_sdf cannot match are covered as said there
 suppress_message STA 191
