@@ -335,3 +335,13 @@ A dash means that the stage was not reached.
      - 0 router violations after 9 passes (47,930 after pass 0); 0 slew pins, register clock slew 39.6 ps at TT; port register skew 46.5 ps at FF; routing and DRC clean
      - 51 long wires buffered and 3 clock buffers moved on the global routes; 476 threshold swaps and 12 of clock cells
      - release_run_5.rst
+   * - top_factors_1
+     - hiz_top
+     - release_run_5's top signed again with the constraints of 963443c, whose early derate of the slices' clock-to-output arcs is set for each corner's view (0.87 at SS, 0.89 at TT and FF); the flow's two-corner sessions read the same slacks with both; top SIGNOFF PASS, 29 checks passed; own scripts 12 of 12
+     - top +4.8
+     - 0
+     - top +3.1 SS, +8.0 TT, +0.5 FF; flat timing +3.4 SS, +1.9 FF
+     - 0 (global route)
+     - routing and DRC clean; port register skew 46.5 ps at FF; register clock slew 39.6 ps at TT; max slew 0.310 ns
+     - release_run_5's layout
+     - top_factors_1.rst

@@ -20,7 +20,7 @@ hiz_top,core_area_um2,195571
 hiz_top,die_area_um2,199803
 hiz_top,excepted_endpoints,2368
 hiz_top,exceptions,14
-hiz_top,hold_slack_ns,-0.003426
+hiz_top,hold_slack_ns,0.000487
 hiz_top,max_delays_ns,1
 hiz_top,period_ns,1
 hiz_top,power_mw,420.479

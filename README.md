@@ -17,36 +17,37 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 ## Status
 
 Every figure below, the picture above and the open items come from
-release_run_5 (runs/release_run_5) unless a row names another run, and
-the slice's from release_run_4 (runs/release_run_4). release_run_5 built
-the top again from the repair on the global routes with the flow of
-commit 6be7718, on release_run_4's top up to the flow's own global route
-(commit 6fff215; those stages read no file changed since), then ran the
-ECO's swaps and the finish once more with the flow of commit 54c4ead;
-its figures are of that build. Both runs hold the two changes made after
-release 1.0: the register block's acknowledge synchronizer is cleared by
-rst_n (runs/regs_reset_1), and the slice's timing views hold the slice's
-own OCV in their input checks, while the top's constraints derate the
-slices' clock-to-output arcs by 0.87 early and 1.05 late. The commits
-after 54c4ead change this README, the records, `signoff/pending` and
+top_factors_1 (runs/top_factors_1), a sign-off of release_run_5's top
+with the constraints of commit 963443c, unless a row names another run,
+and the slice's from release_run_4 (runs/release_run_4). release_run_5
+(runs/release_run_5) built the top again from the repair on the global
+routes with the flow of commit 6be7718, on release_run_4's top up to the
+flow's own global route (commit 6fff215; those stages read no file
+changed since), then ran the ECO's swaps and the finish once more with
+the flow of commit 54c4ead. Commit 963443c sets the top's early derate of
+the slices' clock-to-output arcs for each corner's view, 0.87 at SS and
+0.89 at TT and FF (1.05 late), where it was 0.87 at every corner; the
+flow's stages read the same slacks with both (top_factors_1, section 2).
+The builds hold the two changes made after release 1.0: the register
+block's acknowledge synchronizer is cleared by rst_n (runs/regs_reset_1),
+and the slice's timing views hold the slice's own OCV in their input
+checks. The commits after 4892ef7 change this README, the records and
 `runs/signoff.csv`.
 
-- The slice (hiz_slice) is **signed off**: SIGNOFF PASS with `--record`
+- The slice (hiz_slice) passes sign-off: SIGNOFF PASS with `--record`
   in release_run_4 (28 checks passed; setup +4.0 ps at SS, hold +10.3 ps
   at FF). The slice has not changed since.
-- The top (hiz_top), and with it the design as a whole, is **not signed
-  off**: SIGNOFF OPEN with 28 checks passed and slack open on its
-  pending row. Hold at FF misses by 3.4 ps on two endpoints
-  (-3.43 and -0.07 ps, paths from u_slice1's outputs), and stands in
-  `signoff/pending`. Setup (+5.0 ps at SS), hold at SS and TT, port
-  register skew, register clock slew, max slew, routing, DRC, LVS, IR
-  drop, power, gate-level simulation, equivalence, crossings, coverage
-  and mutants pass.
+- The top (hiz_top) passes sign-off on release_run_5's layout: SIGNOFF
+  PASS with `--record` in top_factors_1 (29 checks passed; setup +4.8 ps
+  at SS, hold +3.1 ps at SS, +8.0 ps at TT and +0.5 ps at FF).
 - The project's own scripts passed all 12 parts on that build, flat
   timing among them (setup +4.0 ps at SS, hold +3.4 ps at SS and +1.9 ps
   at FF, in both modes), and the bench passed 96 of 96 runs on each
   level's netlist.
-- No views were made from this build.
+- The design is **not yet signed off** in the sense of the requirements:
+  these passes come from builds made stage by stage over several commits,
+  not from one `make signoff` run from a clean checkout. release_run_6 is
+  that run, at commit 4892ef7 (below, and the open items).
 
 **Release 1.0 is commit 90e3cba**, built and run through sign-off by release_run_2
 (runs/release_run_2): the slice passed, and the top failed on slack
@@ -78,8 +79,9 @@ slew met, built stage by stage).
 ## Targets
 
 The following table compares the targets with the figures of
-release_run_5 (build of commit 54c4ead); rows that name another run come
-from it. Paths through the SRAM model rest on its typical-only view and are
+top_factors_1 (release_run_5's build, constraints of commit 963443c) and
+release_run_5 (build of commit 54c4ead), as each row names; rows that name
+another run come from it. Paths through the SRAM model rest on its typical-only view and are
 estimates.
 
 | Target | Limit | Measured | Run |
@@ -88,18 +90,18 @@ estimates.
 | Request to result without contention | at most 8 cycles | 8 | release_run_5, bench (RTL) |
 | Setup at SS, 5% OCV, slice | 0 ps | +4.0 ps | release_run_4 |
 | Hold at SS and FF, slice | 0 ps | +25.2 ps at SS, +10.3 ps at FF | release_run_4 |
-| Setup at SS, 5% OCV, top | 0 ps | +4.8 ps | release_run_5 |
-| Hold at SS and FF, top | 0 ps | +3.1 ps at SS, +7.9 ps at TT, **-3.4 ps** at FF (2 endpoints, u_slice1/req_credit[1] into u_dist.g_port[1].g_credit[1].returned_q the worst) | release_run_5 |
-| Port register skew, top | at most 50 ps | 42.5 ps at SS, 43.9 ps at TT, 46.5 ps at FF | release_run_5 |
-| Register clock slew at TT, top | at most 60 ps | 39.6 ps | release_run_5 |
-| Max slew at SS, top | 0.32 ns | 0.310 ns (place24117/A) | release_run_5 |
-| Routing and DRC, top | no violation | none (DRC on the sampled 406 of 2,030 windows) | release_run_5 |
-| Flat timing across the levels | 0 ps | setup +4.0 ps at SS; hold +3.4 ps at SS, +1.9 ps at FF, in both modes | release_run_5, scripts/flat_timing.sh |
+| Setup at SS, 5% OCV, top | 0 ps | +4.8 ps | top_factors_1 |
+| Hold at SS and FF, top | 0 ps | +3.1 ps at SS, +8.0 ps at TT, +0.5 ps at FF (u_slice1/req_credit[1] into u_dist.g_port[1].g_credit[1].returned_q) | top_factors_1 |
+| Port register skew, top | at most 50 ps | 42.5 ps at SS, 43.9 ps at TT, 46.5 ps at FF | top_factors_1 |
+| Register clock slew at TT, top | at most 60 ps | 39.6 ps | top_factors_1 |
+| Max slew at SS, top | 0.32 ns | 0.310 ns (place24117/A) | top_factors_1 |
+| Routing and DRC, top | no violation | none (DRC on the sampled 406 of 2,030 windows) | top_factors_1 |
+| Flat timing across the levels | 0 ps | setup +4.0 ps at SS; hold +3.4 ps at SS, +1.9 ps at FF, in both modes | top_factors_1, scripts/flat_timing.sh |
 | Slice starting utilization | 53% | 52.37% (165.024 x 110.970 um) | RTL freeze, own floorplan check |
 | Plain channels between slices | at most 12 um | 10.800 and 11.232 um, no rows | release_run_5, own channel check |
 | SLVT share of instances | at most 35% | slice 16.96%, top 7.76%, whole design 15.85% (52,859 of 333,442) | release_run_5, scripts/slvt_share.tcl |
 | Static IR drop per rail | 3% (0.5% slice, 2.5% top) | sum 1.63% (VDD), 1.78% (VSS): slice 0.36% and 0.39%, top 1.27% and 1.39% | release_run_5, scripts/ir_sum.py |
-| Power on the workload, TT | (none) | 420.5 mW for the block, 48.19 mW a slice | release_run_5 |
+| Power on the workload, TT | (none) | 420.5 mW for the block, 48.19 mW a slice | top_factors_1 |
 | Withdrawn macro in netlists, macro lists, GDS | none | none in any of 201 files | release_run_5, own check |
 | Slice cells | about 25,000 | 24,874 logic cells synthesized, 36,673 placed | release_run_4 |
 | Top cells of its own | about 17,000 | 20,614 synthesized, 40,058 placed | release_run_5 |
@@ -107,32 +109,26 @@ estimates.
 
 ## Open items
 
-- The top is not signed off (release_run_5, section 4). Its one miss is
-  hold at FF on two paths from u_slice1's outputs: -3.43 ps into
-  u_dist.g_port[1].g_credit[1].returned_q and -0.07 ps into
-  u_res_merge.g_port[0].g_slice[1].u_fifo.g_entry[3].data_q[6]. The first
-  runs through five hold buffers and an AND gate already in the slowest
-  flavour; the leaf buffer of its capture clock one flavour faster took
-  it to +8.46 ps in a probe, but also moves a port register on the same
-  leaf, so that the port registers' spread grew from 40.0 to 50.1 ps on
-  the flow's reading, and the ECO keeps no such swap. The ECO with new
-  cells, which could place a hold buffer there, is off (below). Flat
-  timing, which times the slices with their own OCV instead of the one
-  early factor below, met hold at FF (+2.3 ps) on the same routed top
-  before the ECO's last swaps.
+- No single `make signoff` run from a clean checkout has yet given
+  SIGNOFF PASS at both levels with the own scripts passing, which is what
+  signs the design off. The slice's pass is release_run_4's, and the top's
+  is top_factors_1's, on release_run_5's layout built stage by stage
+  (commits 6fff215, 6be7718 and 54c4ead) and signed with the constraints
+  of 963443c. release_run_6, `make signoff` from a clean checkout of
+  commit 4892ef7, was started for it (runs/release_run_6).
+- The top's worst hold at FF, u_slice1/req_credit[1] into
+  u_dist.g_port[1].g_credit[1].returned_q, passes by 0.5 ps. Its data
+  path runs through five hold buffers and an AND gate already in the
+  slowest flavour; the leaf buffer of its capture clock also clocks a
+  port register, so the ECO keeps no faster flavour there (release_run_5,
+  section 4). A rebuilt top may miss here again.
+- The flow's stages time both corners in one session, where the slice
+  instances link to the slow view and take its early factor of 0.87 at
+  FF too (top_factors_1, section 2). So the flow repairs hold at FF about
+  2% of the slice arcs more pessimistically than sign-off reads it.
 - release_run_4's detailed route left one M3 corner spacing violation
   (M3.S.6) that the router had not reported; its cause was not analysed,
   and release_run_5's route has none at sign-off.
-- The slices' clock-to-output arcs take one early factor at every output
-  and corner, set by the worst output at SS (0.879 of the arc on the
-  routed slice). At TT and FF the slice's own earliest arrival is 0.893
-  and 0.894 of the arc, so hold on the slices' outputs reads up to about
-  2.4% of the arc (about 4 ps on the arc of 170 ps of the worst path at
-  FF in release_run_5) worse than the slice's own analysis gives, more
-  than the top's last hold miss. The flow writes one set of constraints
-  for all corners; a factor for each corner's view (0.87 at SS, 0.89 at
-  TT and FF would still cover the slice's own arrivals) was not written
-  or run.
 - The top's timing differs from run to run. release_run_2's slice had the
   same placed database as release_run_1's and a different routed one (the
   slice's detailed route does not repeat exactly), so its timing views
@@ -237,12 +233,13 @@ estimates.
 
 In release_run_4 (build of commit 6fff215), `make signoff` ran `signoff
 run signoff/hiz_slice.toml --record` (SIGNOFF PASS, 28 checks passed);
-its rows in `runs/signoff.csv` are that run's. In release_run_5 (build of
-commit 54c4ead), `make signoff-top` ran `signoff run
-signoff/hiz_top.toml --record` (SIGNOFF OPEN, 28 passed, among them
-gatesim, levels, goals, crossings, structure, clocks, electrical,
-routing, drc, lvs, ir, power, equiv, rtl, coverage and mutants; open:
-slack); the top's rows in `runs/signoff.csv` are that run's.
+its rows in `runs/signoff.csv` are that run's. In top_factors_1 (release_run_5's
+build, constraints of commit 963443c), `make signoff-top` ran `signoff
+run signoff/hiz_top.toml --record` (SIGNOFF PASS, 29 checks passed, among
+them slack, gatesim, levels, goals, crossings, structure, clocks,
+electrical, routing, drc, lvs, ir, power, equiv, rtl, coverage and
+mutants); the top's rows in `runs/signoff.csv` are that run's.
+`signoff/pending` is empty.
 
 The project's own scripts cover what the command does not measure, and
 each is seen to fail on its bad input in `scripts/test_checks.sh`:
@@ -264,14 +261,15 @@ each is seen to fail on its bad input in `scripts/test_checks.sh`:
 | `flow/top/slice_abstract.tcl` (views stage) | the top's derates of the slices' clock-to-output arcs cover the slice's own earliest and latest arrival with OCV at every output and corner |
 
 `scripts/run_own_checks.sh` runs them all on the final builds; in
-release_run_5 all 12 of its parts passed: the sign-off outputs hold the
+top_factors_1 all 12 of its parts passed: the sign-off outputs hold the
 final netlists, scan shift passes through every chain of both levels,
 four-state simulation passes, each level's netlist passes 96 of 96 bench
 runs, flat timing passes in every mode and corner, the IR-drop sum is
 1.63% on VDD and 1.78% on VSS, the SLVT share is 15.85% over the whole
 design, the floorplan and channel checks pass, and no file (201 of them)
-names the withdrawn macro. The views stage's cover check ran in
-release_run_4, whose slice views release_run_5 uses.
+names the withdrawn macro. The views stage's cover check, with the
+factors of each corner, ran on release_run_4's routed slice in
+top_factors_1 (section 3) and passed at every corner.
 
 A first run of `scripts/gate_seeds.sh` on top_route_8 stopped with "no
 model of CKINVDCx9p33_ASAP7_75t_R", a cell that its models do define: under
