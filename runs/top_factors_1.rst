@@ -108,7 +108,39 @@ times the slices with their own cells and leaves the view's factors
 out), the bench 96 of 96 runs on each level's netlist, IR drop 1.63%
 (VDD) and 1.78% (VSS), SLVT share 15.85% of the whole design.
 
-5. Open
+5. Views
+========
+
+``make views`` on the same build (02:56 to 03:13) wrote 35 views, and
+the top's timing models failed their read check at every corner, on the
+scan outputs' earliest arrival alone:
+
+.. code-block:: text
+
+   FAIL  read_abstract_model_slow  (FAIL: scan output early differs from the routed top by +35.88 ps)
+   FAIL  read_abstract_model_typical  (FAIL: scan output early differs from the routed top by +19.04 ps)
+   FAIL  read_abstract_model_fast  (FAIL: scan output early differs from the routed top by +14.69 ps)
+
+The scan outputs are the only output paths that run through a slice's
+clock-to-output arc. The views' output arcs were swept with no derate,
+and the integrator derates them as a whole by 0.95 early, while the
+routed top's reading derates the slice's share by 0.87 (0.89 at TT and
+FF): 0.08 of an arc of about 450 ps at SS. No views had been made since
+the slice views took their own OCV (release_run_4), so this was not seen
+before. flow/top/views_liberty.tcl now sweeps the output arcs with the
+slices' share derated by the top's factor over the integrator's (0.87 /
+0.95 early and 1.05 / 1.05 late at SS). ``make views`` again (03:28 to
+03:45) wrote the 35 views, and every read passed:
+
+.. code-block:: text
+
+   scan      output  early      36      443.2      443.3    +0.24  pass     (slow)
+   scan      output  early      36      326.3      326.3    +0.18  pass     (typical)
+   scan      output  early      36      257.3      257.3    -0.18  pass     (fast)
+   8176 port figures compared, 0 failures                                (each corner)
+   35 views in build/views (16 min), listed in build/views/views.txt
+
+6. Open
 =======
 
 - This is a sign-off of release_run_5's build with the constraints of

@@ -174,12 +174,22 @@ write_sdf -digits 6 -no_timestamp $sdf
 # sweep of port loads without OCV: latest arrivals for the maximum view and
 # earliest for the minimum view. The wire inside the block is then part of
 # the table, so the pin shows no capacitance of its own.
+# The integrator derates each output arc as a whole, by the chip's 0.95
+# early and 1.05 late. Where an arc runs through a slice (the scan
+# outputs), the slice's share carries the rest of the top's own factors
+# for the slices' arcs (0.87 / 0.95 early at the slow corner), so that the
+# integrator's reading comes back to the routed top's; with no factor
+# there, the scan outputs' earliest arrival read 14.7 to 35.9 ps late.
+source [file join [file dirname [info script]] sdf_derate.tcl]
+set integrator_early 0.95
+set integrator_late  1.05
+lassign [slice_arc_derates $top_sdc $corner] slice_early slice_late
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */hiz_slice]
-set_timing_derate -late  1.0 -cell_delay [get_lib_cells */hiz_slice]
+set_timing_derate -early [expr {$slice_early / $integrator_early}] -cell_delay [get_lib_cells */hiz_slice]
+set_timing_derate -late  [expr {$slice_late  / $integrator_late}]  -cell_delay [get_lib_cells */hiz_slice]
 
 set sweep_loads {1 2 4 8 16 32 64}
 set sweep {}
@@ -231,7 +241,6 @@ proc output_group {name side} {
 # SDC's derates (early on minimum, late on maximum delays) from the SDF.
 
 # The slices' arcs take the factors of the top's constraints
-source [file join [file dirname [info script]] sdf_derate.tcl]
 set derated $work/hiz_top_${corner}_derated.sdf
 sdf_derate $sdf $derated 0.95 1.05 [dict create hiz_slice [slice_arc_derates $top_sdc $corner]]
 
