@@ -704,7 +704,9 @@ Every arc of the top's Liberty views holds the clock latency at its port
 register. Input checks include the block's 5% OCV, and output arcs come from
 the routed top at swept port loads. Output pins carry no capacitance because
 the port wire is inside the tables, and the output and clock arcs take the
-chip's own derates. The late Liberty file of a corner is read with -max and
+chip's own derates. The scan outputs' arcs run through a slice, whose share
+of them holds the part of the top's factors for the slices' arcs that the
+chip's derates leave out (0.87 / 0.95 early at SS). The late Liberty file of a corner is read with -max and
 the early one with -min.
 
 Each slice Liberty view is written once a corner from the routed slice at

@@ -44,6 +44,8 @@ checks. The commits after 4892ef7 change this README, the records and
   timing among them (setup +4.0 ps at SS, hold +3.4 ps at SS and +1.9 ps
   at FF, in both modes), and the bench passed 96 of 96 runs on each
   level's netlist.
+- `make views` wrote the 35 hand-off views from that build, and each
+  was read by its consumer with no failure (top_factors_1, section 5).
 - The design is **not yet signed off** in the sense of the requirements:
   these passes come from builds made stage by stage over several commits,
   not from one `make signoff` run from a clean checkout. release_run_6 is
