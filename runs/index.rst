@@ -345,3 +345,13 @@ A dash means that the stage was not reached.
      - routing and DRC clean; port register skew 46.5 ps at FF; register clock slew 39.6 ps at TT; max slew 0.310 ns
      - release_run_5's layout
      - top_factors_1.rst
+   * - release_run_6
+     - hiz_slice, hiz_top
+     - make signoff from a clean checkout of 4892ef7; slice SIGNOFF PASS (28 checks, with the lock, run again after the first read the lock as not applicable); top stopped at 06:19 in pass 7 of its detailed route, which stood at 60 violations after pass 6 (single-threaded, 36 min); no top sign-off, no own scripts
+     - slice +4.8; top +25.0 (repair on the global routes)
+     - 0
+     - slice +10.4 FF; top +10.0 FF (repair on the global routes)
+     - 0 (global route)
+     - 60 router violations after pass 6 (55,866 after pass 0)
+     - 960 hold buffers from the tree
+     - release_run_6.rst

@@ -46,10 +46,14 @@ checks. The commits after 4892ef7 change this README, the records and
   level's netlist.
 - `make views` wrote the 35 hand-off views from that build, and each
   was read by its consumer with no failure (top_factors_1, section 5).
-- The design is **not yet signed off** in the sense of the requirements:
+- The design is **not signed off** in the sense of the requirements:
   these passes come from builds made stage by stage over several commits,
-  not from one `make signoff` run from a clean checkout. release_run_6 is
-  that run, at commit 4892ef7 (below, and the open items).
+  not from one `make signoff` run from a clean checkout. release_run_6
+  (runs/release_run_6), `make signoff` from a clean checkout of commit
+  4892ef7, built the slice again and passed its sign-off (28 checks,
+  setup +4.8 ps, hold +10.4 ps), and was stopped in the top's detailed
+  route, which stood at 60 violations after pass 6; it has no
+  top sign-off and no own scripts.
 
 **Release 1.0 is commit 90e3cba**, built and run through sign-off by release_run_2
 (runs/release_run_2): the slice passed, and the top failed on slack
@@ -117,7 +121,10 @@ estimates.
   is top_factors_1's, on release_run_5's layout built stage by stage
   (commits 6fff215, 6be7718 and 54c4ead) and signed with the constraints
   of 963443c. release_run_6, `make signoff` from a clean checkout of
-  commit 4892ef7, was started for it (runs/release_run_6).
+  commit 4892ef7, was stopped in the top's detailed route: after 2 h 29
+  min its pass 6 ran on one thread for 36 minutes and went from 61 to 60
+  violations (release_run_5's route ended at 0 after 9 passes). The
+  cause of the stall was not analysed.
 - The top's worst hold at FF, u_slice1/req_credit[1] into
   u_dist.g_port[1].g_credit[1].returned_q, passes by 0.5 ps. Its data
   path runs through five hold buffers and an AND gate already in the
