@@ -31,7 +31,9 @@ flow's stages read the same slacks with both (top_factors_1, section 2).
 The builds hold the two changes made after release 1.0: the register
 block's acknowledge synchronizer is cleared by rst_n (runs/regs_reset_1),
 and the slice's timing views hold the slice's own OCV in their input
-checks. The commits after 4892ef7 change this README, the records and
+checks. The commits after 4892ef7 change the sweep of the top views'
+output arcs, which only `make views` runs (6d501b4, top_factors_1,
+section 5), the integration notes, this README, the records and
 `runs/signoff.csv`.
 
 - The slice (hiz_slice) passes sign-off: SIGNOFF PASS with `--record`
