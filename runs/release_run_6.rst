@@ -90,7 +90,7 @@ violations against 61 (on M2 to M6: 19 shorts, 18 metal spacing, 18
 end-of-line keep-out and 3 end-of-line violations; 2 cut spacing on V3). release_run_5's route had ended at 0
 after 9 passes in 1 h 36 min. Since the route was not converging and the
 top's sign-off (about 35 minutes) and own scripts (about 36 minutes)
-could not have ended within the session after the route, the ECO and the
+could not have ended within the working session after the route, the ECO and the
 finish, the run was stopped at 06:19 in pass 7. Where the 60 violations
 lie was not read.
 
